@@ -1,0 +1,89 @@
+import math
+import os
+import re
+
+import odb
+from openroad import Design, Tech
+
+build = os.environ["TOP_BUILD"]
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{build}/1_floorplan.odb")
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def um(value):
+    return int(round(value * dbu))
+
+
+def snap(value, pitch):
+    return round(value / pitch) * pitch
+
+
+def instances_of(master_name):
+    found = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == master_name:
+            index = int(re.findall(r"\d+", inst.getName())[-1])
+            found[index] = inst
+    return [found[index] for index in sorted(found)]
+
+
+def place(inst, x, y, orient, halo):
+    inst.setOrient(orient)
+    inst.setLocation(um(x), um(y))
+    inst.setPlacementStatus("FIRM")
+    inst.setHalo(um(halo), um(halo), um(halo), um(halo), False)
+
+
+die = block.getDieArea()
+die_width = die.dx() / dbu
+die_height = die.dy() / dbu
+channel = 10.0
+
+# tile rows
+tiles = instances_of("bmm_tile")
+assert [t.getName() for t in tiles] == [f"u_tile{k}" for k in range(8)], [t.getName() for t in tiles]
+tile_width = tiles[0].getMaster().getWidth() / dbu
+tile_height = tiles[0].getMaster().getHeight() / dbu
+
+# tile origins sit on the M5 track grid so that mirrored copies keep their pins on track
+tile_pitch = math.floor((tile_width + channel) / 0.048) * 0.048
+west = math.floor((die_width - 3 * tile_pitch - tile_width) / 0.048) * 0.048
+column_x = [west + column * tile_pitch for column in range(4)]
+for k, tile in enumerate(tiles):
+    if k < 4:
+        place(tile, column_x[k], die_height - tile_height, "R0", 1.0)
+    else:
+        place(tile, column_x[k - 4], 0.0, "MX", 1.0)
+    print(f"{tile.getName()} at ({tile.getLocation()[0] / dbu:.3f}, {tile.getLocation()[1] / dbu:.3f}) {tile.getOrient()}")
+
+# sram row on the spine centre line, two facing pairs with the sequencer between them
+srams = instances_of("fakeram_256x64")
+assert len(srams) == 4, [s.getName() for s in srams]
+sram_width = srams[0].getMaster().getWidth() / dbu
+sram_height = srams[0].getMaster().getHeight() / dbu
+pair_gap = 10.0
+middle_gap = 13.0
+row_length = 4 * sram_width + 2 * pair_gap + middle_gap
+row_centre = (column_x[0] + column_x[3] + tile_width) / 2
+row_west = snap(row_centre - row_length / 2, 0.054)
+# sram pins are on M4, whose tracks repeat every 48 nm from the die origin
+row_south = snap(die_height / 2 - sram_height / 2, 0.048)
+offsets = [0.0, sram_width + pair_gap,
+           2 * sram_width + pair_gap + middle_gap, 3 * sram_width + 2 * pair_gap + middle_gap]
+orients = ["MY", "R0", "MY", "R0"]
+for sram, offset, orient in zip(srams, offsets, orients):
+    place(sram, snap(row_west + offset, 0.054), row_south, orient, 1.0)
+    print(f"{sram.getName()} at ({sram.getLocation()[0] / dbu:.3f}, {sram.getLocation()[1] / dbu:.3f}) {sram.getOrient()}")
+
+# lane strips beside the sram row stay half empty for the eastern lanes
+spine_south = tile_height
+spine_north = die_height - tile_height
+row_east = row_west + row_length
+for south, north in ((spine_south, row_south), (row_south + sram_height, spine_north)):
+    strip = odb.dbBlockage_create(block, um(row_west), um(south + 1.0), um(row_east), um(north - 1.0))
+    strip.setMaxDensity(50.0)
+
+design.writeDb(f"{build}/2_macros.odb")
