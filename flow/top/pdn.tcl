@@ -49,12 +49,7 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 check_power_grid -net VDD
+check_power_grid -net VDD_BMM
 check_power_grid -net VSS
-
-# each tile's straps are fed by the bumps above it and meet the other tiles only in the package,
-# so this check sees eight islands and is reported without stopping the flow
-if {[catch {check_power_grid -net VDD_BMM} message]} {
-    puts "VDD_BMM: $message"
-}
 
 write_db $build/5_pdn.odb

@@ -34,7 +34,7 @@ TOP_PYTHON   = $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) -pytho
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/5_pdn.odb
-top-place: $(TOP_BUILD)/6_place.odb
+top-place: $(TOP_BUILD)/6_place.odb $(TOP_BUILD)/bmm_place.png
 
 $(TOP_LIBDIR)/%.lib:
 	@mkdir -p $(TOP_LIBDIR)
@@ -63,6 +63,12 @@ $(TOP_BUILD)/5_pdn.odb: flow/top/pdn.tcl $(TOP_BUILD)/4_mesh.odb
 
 $(TOP_BUILD)/6_place.odb: flow/top/place.tcl constraints/bmm.sdc $(TOP_BUILD)/5_pdn.odb
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_place.log flow/top/place.tcl
+
+$(TOP_BUILD)/bmm_place.png: flow/top/picture.tcl $(TOP_BUILD)/6_place.odb
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) openroad -no_init -exit -gui -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/6_picture.log flow/top/picture.tcl
+
+$(TOP_BUILD)/stub/bmm_tile.lef $(TOP_BUILD)/stub/bmm_tile.lib &: flow/top/tile_stub.py
+	python3 flow/top/tile_stub.py $(TOP_BUILD)/stub
 
 top-clean:
 	rm -f $(TOP_BUILD)/synth.v $(TOP_BUILD)/*.odb

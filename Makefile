@@ -1,0 +1,24 @@
+SHELL := /bin/bash
+BUILD := build
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RTL := rtl/bmm_pkg.sv $(filter-out rtl/bmm_pkg.sv,$(wildcard rtl/*.sv))
+
+.PHONY: ci model-check rtl-elaborate limits-check
+
+ci: model-check rtl-elaborate limits-check
+	@echo "3 passed, 0 failed"
+
+model-check:
+	python3 model/test_bmm_model.py
+
+# kit cells and the SRAM are read as black boxes from their Liberty views
+rtl-elaborate:
+	mkdir -p $(BUILD)/ci
+	zcat $(NLDM)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz > $(BUILD)/ci/simple_ss.lib
+	yosys -q -l $(BUILD)/ci/elaborate.log -p "read_liberty -lib $(BUILD)/ci/simple_ss.lib; read_liberty -lib $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; read_liberty -lib $(NLDM)/fakeram_256x64.lib; read_slang $(RTL) --top bmm; hierarchy -check -top bmm; stat"
+
+limits-check:
+	signoff validate signoff/bmm.limits.toml
+	signoff validate signoff/bmm_tile.limits.toml
+
+-include flow/top/top.mk
