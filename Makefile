@@ -21,4 +21,5 @@ limits-check:
 	signoff validate signoff/bmm.limits.toml
 	signoff validate signoff/bmm_tile.limits.toml
 
+-include flow/tile/tile.mk
 -include flow/top/top.mk

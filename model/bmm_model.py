@@ -22,6 +22,8 @@ LOAD_CYCLES = 64
 OFF_CYCLES = 128
 RESET_CYCLES = 16
 MISR_TAPS = 0x1B
+# clk cycles with BIST active, from the start to the last MISR update
+BIST_CYCLES = 2564
 
 STORE_IN_LOAD = 1 << 0
 ELEM_DROPPED = 1 << 1
@@ -170,10 +172,10 @@ class PowerSequencer:
             if power_enable and not good and self.off_count >= OFF_CYCLES:
                 following = WAIT_GOOD
         elif state == WAIT_GOOD:
-            if good:
-                following = RESET
-            elif not power_enable:
+            if not power_enable:
                 following = OFF
+            elif good:
+                following = RESET
         elif state == RESET:
             if not good:
                 following = ISOLATE
@@ -240,6 +242,7 @@ class Inputs:
     power_good: int = 1
     bist_start: int = 0
     error_clear: int = 0
+    apb_reset: int = 0
     test_mode: int = 0
 
 
@@ -301,7 +304,8 @@ class BmmModel:
         return self.load is not None and self.load["start"] < cycle < self.load["start"] + LOAD_CYCLES
 
     def store_blocked(self, cycle):
-        return self.load is not None and self.load["start"] <= cycle < self.load["start"] + LOAD_CYCLES
+        return (self.load is not None and not self.load["aborted"]
+                and self.load["start"] <= cycle < self.load["start"] + LOAD_CYCLES)
 
     def load_reading(self, cycle):
         return self.last_load is not None and self.last_load <= cycle <= self.last_load + LOAD_CYCLES
@@ -324,13 +328,22 @@ class BmmModel:
     def step(self, inputs):
         cycle = self.cycle
         power_outputs = self.power.outputs(inputs.test_mode)
-        powered_on = self.power.state == ON
         events = 0
         outputs = Outputs()
 
         # results leaving the top
         if cycle in self.flight:
             outputs.out_valid, outputs.out_data = self.flight.pop(cycle)
+
+        # power sequencer edge
+        # Commands, lanes and store writes are judged one cycle after they are presented, so they
+        # see the state after this edge.
+        lost = self.power.clock(inputs.rst_n, inputs.power_enable, inputs.power_good)
+        if lost:
+            events |= POWER_LOST
+        powered_on = self.power.state == ON
+        if not powered_on and self.load is not None:
+            self.load["aborted"] = True
 
         # element lanes and load command
         if inputs.rst_n:
@@ -367,25 +380,23 @@ class BmmModel:
                 self.load = {"start": cycle, "array": load_array(rows, inputs.in_transpose),
                              "aborted": False}
                 self.last_load = cycle
+                self.matrix_valid = False
 
             # store write
             if inputs.store_valid:
-                if self.bist_pending or self.bist_running:
+                bist_busy = self.bist_pending or self.bist_running
+                blocked = self.store_blocked(cycle)
+                if bist_busy:
                     events |= BIST_TRAFFIC
-                elif self.store_blocked(cycle):
+                if blocked:
                     events |= STORE_IN_LOAD
-                else:
+                if not bist_busy and not blocked:
                     self.write_row(inputs.store_matrix, inputs.store_row, inputs.store_data)
 
             # bist start
             if inputs.bist_start and not (self.bist_pending or self.bist_running):
                 self.bist_pending = True
                 self.bist_done = False
-
-        # power sequencer edge
-        lost = self.power.clock(inputs.rst_n, inputs.power_enable, inputs.power_good)
-        if lost:
-            events |= POWER_LOST
 
         # load completes for elements from cycle L+64
         if self.load is not None and cycle + 1 >= self.load["start"] + LOAD_CYCLES:
@@ -418,7 +429,7 @@ class BmmModel:
                 self.store[k] = [None] * SRAM_WORDS
         elif self.bist_running:
             self.bist_count += 1
-            if self.bist_count >= march_operations() + 1:
+            if self.bist_count >= BIST_CYCLES:
                 self.bist_running = False
                 self.bist_done = True
                 for k in range(SRAMS):
@@ -436,6 +447,8 @@ class BmmModel:
             events = 0
         else:
             self.errors = (self.errors & ~inputs.error_clear) | events
+        if inputs.apb_reset:
+            self.errors = 0
 
         outputs.power_request = power_outputs["power_request"]
         outputs.isolate = power_outputs["isolate"]

@@ -102,6 +102,32 @@ class StreamTest(unittest.TestCase):
         self.assertTrue(model.bist_done)
         self.assertEqual(model.misr, [bmm.expected_misr()] * 4)
 
+    def test_store_after_aborted_load(self):
+        model, matrices = filled_model()
+        model.step(bmm.Inputs(in_load=1, in_matrix=4))
+        run(model, 10)
+        model.step(bmm.Inputs(power_enable=0))
+        run(model, 3, power_enable=0)
+        out = model.step(bmm.Inputs(power_enable=0, store_valid=1, store_matrix=4, store_row=7, store_data=0x77))
+        self.assertFalse(out.errors & bmm.STORE_IN_LOAD)
+        self.assertEqual(model.read_row(4, 7), 0x77)
+
+    def test_store_in_window_while_bist_pending(self):
+        model, _ = filled_model()
+        model.step(bmm.Inputs(in_load=1, in_matrix=1))
+        run(model, 5)
+        model.step(bmm.Inputs(bist_start=1))
+        out = model.step(bmm.Inputs(store_valid=1, store_matrix=3, store_row=0, store_data=0x5))
+        self.assertEqual(out.errors & (bmm.STORE_IN_LOAD | bmm.BIST_TRAFFIC), bmm.STORE_IN_LOAD | bmm.BIST_TRAFFIC)
+
+    def test_apb_reset_clears_errors(self):
+        model, _ = filled_model()
+        out = model.step(bmm.Inputs(in_valid=0x1, in_load=1))
+        run(model, 2)
+        self.assertTrue(model.errors)
+        model.step(bmm.Inputs(apb_reset=1))
+        self.assertEqual(model.errors, 0)
+
 
 class PowerTest(unittest.TestCase):
 
@@ -125,6 +151,11 @@ class PowerTest(unittest.TestCase):
             out = model.step(bmm.Inputs(power_good=0))
             low += out.power_request == 0
         self.assertGreaterEqual(low, bmm.OFF_CYCLES)
+
+    def test_enable_cleared_in_wait_good(self):
+        sequencer = bmm.PowerSequencer(bmm.WAIT_GOOD, power_good=1)
+        sequencer.clock(1, 0, 1)
+        self.assertEqual(sequencer.state, bmm.OFF)
 
 
 class MisrTest(unittest.TestCase):

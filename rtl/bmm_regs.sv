@@ -165,9 +165,11 @@ module bmm_regs (
   // error clear
   assign clear_write = access_write && apb_paddr == ERROR ? apb_pwdata[4:0] : 5'd0;
 
+  // The flags are kept in clk, so an APB reset clears them by a clear of every bit, which reads
+  // as 0 from the first cycle after the reset.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
-      clear_pending <= 5'd0;
+      clear_pending <= 5'h1F;
     end else if (clear_launch) begin
       clear_pending <= clear_write;
     end else begin
