@@ -222,8 +222,12 @@ module bmm_regs (
   // bist start
   assign start_write = access_write && apb_paddr == BIST_CONTROL && apb_pwdata[0];
 
+  // A start written while the core is in reset is dropped, because no port takes a transfer while the
+  // logic behind it is in reset.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
+      start_pending <= 1'b0;
+    end else if (!core_running_p) begin
       start_pending <= 1'b0;
     end else if (start_write) begin
       start_pending <= 1'b1;
@@ -266,7 +270,7 @@ module bmm_regs (
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       busy_p <= 1'b0;
-    end else if (start_write) begin
+    end else if (start_write && core_running_p) begin
       busy_p <= 1'b1;
     end else if (!start_pending && !start_unacknowledged && !status_p[5]) begin
       busy_p <= 1'b0;
