@@ -1,30 +1,84 @@
-Design review findings
-======================
+Likasi-BMM design review
+========================
 
-======= ======================================================== ======== ========================================================== ==========================
-Finding Failing case                                             Severity Fix                                                        Covered by
-======= ======================================================== ======== ========================================================== ==========================
-DR-1    A short core reset or a ``power_good`` bounce releases   high     Four-phase handshake, every fall of ``power_good`` goes    test=power, test=resets
-        isolation while the regulator is removing the supply.             through ISOLATE to OFF, leaving ON aborts the load.
-DR-2    A reset of one domain alone is read as a BIST start.     high     Four-phase request and acknowledge acting on a rising      test=resets, test=bist
-                                                                          request, resets synchronized across domains.
-DR-3    In shift mode the sequencer drives isolation, the input  high     ``test_mode`` forces ``power_request`` 1 and releases      scan shift simulation
-        hold and ``power_request`` from chain data.                       isolation, hold and the tile clock gates.
-DR-4    The kit's SRAM model ORs writes and reads unknown data   high     Own SRAM model with plain writes, consumers load only in   test=loads, test=bist
-        after an idle cycle.                                              the cycle after a read.
-DR-5    Four SRAMs in stacked pairs do not fit the 68 um spine.  high     One row of four on the spine centre line in facing pairs.  floorplan check script
-DR-6    The IR split of 0.6% and 1.8% fails at the top.          high     More VDD bumps at the SRAM row, split 0.3% tile, 2.1% top. signoff ir
-DR-7    Hold fails at the tile boundary with a late tile clock.  medium   Top clock tree reaches each tile early by its insertion.   flat timing
-DR-8    At 32 columns the element sent with a load meets the     medium   At 32 columns the dropped window is L to L+63.             test=window
-        new row 0.
-DR-9    Ports stay blind for two cycles after a reset.           medium   Resets deasserted synchronously by the chip, used direct.  test=resets
-DR-10   One tile scan chain of about 4,300 flops.                low      Eight chains per tile.                                     floorplan check script
-R2-1    BIST started during a load broadcasts march data as the  high     BIST stays pending until the last SRAM read of the load.   test=collisions, test=bist
-        matrix and nothing is flagged.
-R2-2    After a ``power_good`` fall the request drops for only   high     OFF holds ``power_request`` low for 128 cycles.            test=power
-        one cycle, which a regulator cannot see.
-R2-3    A short core reset during BIST leaves BUSY set forever.  medium   BUSY clears when the core reports BIST not running.        test=resets, test=bist
-R2-4    Back-to-back ERROR clears lose the second clear.         medium   Clears collected in a pending mask, every clear applied.   test=resets
-======= ======================================================== ======== ========================================================== ==========================
+The plan in the Likasi-BMM specification was reviewed against the requirements by working concrete cases through it. Each finding below is a fault shown by its failing case, and the fix given is the one now in the RTL, constraints or flow. Rows R2-1 to R2-4 are from the second review of the plan, after the command crossings and the power sequencer had changed. The tests and runs in the last column are planned. Which of them exist and pass is recorded in the Status section of the Likasi-BMM readme.
 
-Which of these tests exist and pass is recorded in the status table of the README.
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 33 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - In ON, a core reset of 4 cycles drops ``power_request`` and raises it again 4 ns later, while the synchronized ``power_good`` still reads 1. The sequencer went through RESET to ON and released isolation about 20 ns later, while the regulator was removing VDD_BMM in answer to the short drop, so ``out_valid`` became unknown. A ``power_good`` bounce during a load left MATRIX_VALID set with rows lost.
+     - high
+     - Four-phase handshake with the regulator. OFF raises the request only after ``power_good`` is seen low, a fall in RESET or ON goes through ISOLATE to OFF with POWER_LOST, and leaving ON aborts the load and clears MATRIX_VALID.
+     - test=power (core reset of 4 cycles in ON, CONTROL written 0 then 1 at once, ``power_good`` glitch during a load)
+   * - DR-2
+     - After one BIST run the pclk start toggle and its clk reference flop both held 1. An APB reset cleared the toggle, and two cycles later the difference read as a start, so March C- overwrote all 16 matrices in mid-stream. A core reset alone did the same from the clk side, and a poll just after a start read the previous DONE.
+     - high
+     - Four-phase request and acknowledge that acts only on a rising request. Each reset is synchronized into the other domain, a sender waits while the other side is in reset, and a receiver's edge detector follows its synchronizer during its own reset. The START write sets BUSY and hides DONE in pclk at once.
+     - test=bist, test=resets (each reset alone in mid-stream after a completed run, with no run started and the stored matrices kept)
+   * - DR-3
+     - In shift mode the sequencer's flops take chain data on every edge, so isolation, the tile input hold and ``power_request`` follow the pattern. With the hold on, each tile's ``scan_en`` is held at 0 and its chains capture instead of shifting.
+     - high
+     - ``test_mode`` forces ``power_request`` to 1, isolation to 0 (clamps transparent, input hold released) and the tile clock gates on. Scan test starts with the tiles powered.
+     - scan shift simulation through every chain, from a state in which the sequencer would isolate
+   * - DR-4
+     - The kit's model of the SRAM writes ``mem | wd_in`` and starts unknown. A row stored after reset reads unknown bits, a rewritten row reads the OR of both values, and March C- fails on all four SRAMs. Its read data is also unknown after a cycle with ``ce_in`` low.
+     - high
+     - The team's own model with plain writes, the same ports and the one-cycle read is named as the macro's model in all runs. The broadcast register and the MISRs load only in the cycle after a read.
+     - test=loads (a row stored twice with different data, then loaded), test=bist, BIST on the final netlist
+   * - DR-5
+     - The SRAM macro is 16.72 x 42 um with all signal pins on one 42 um edge on M4 and must stand upright. Two macros stacked in the spine need 84 um against 68 um, and turned by 90 degrees their pins lie under their own obstruction.
+     - high
+     - The four stand in one row on the spine's centre line in two facing pairs, whose gaps hold their logic and hold buffers, about 100 um long. That leaves 13 um strips and M6 for the lanes that pass the row.
+     - floorplan check script, global-route congestion at the SRAM row of the first placed top
+   * - DR-6
+     - Scaled from the kit's 2.7% for a single source point at 4 mW, the SRAM stretch at about 8 mW for each VDD bump shows 5.4% with bump centres as sources, and a spine band with one bump row shows 4.2%. Both exceed the top's 1.8% in the first split of 0.6% and 1.8%.
+     - high
+     - Fixed bump offset with two bump rows in the spine, three of four spine bumps and every bump over the SRAM row on VDD, and each bump modelled as points on its straps under the pad. The limit is split as 0.3% in the tile, where the kit shows about 0.2%, and 2.1% at the top.
+     - ``signoff`` ir at tile and top, with VSS checked at the SRAM row
+   * - DR-7
+     - E3 and the broadcast register drive tile inputs from a few um away. At FF the data arrives about 50 ps after the edge, while the tile's flops are clocked 80 to 90 ps late through the top's clock gate and the tile's own tree, so about 1,200 tile inputs miss hold by about 45 ps and need 3,500 to 4,700 buffers.
+     - medium
+     - The top's clock tree reaches each tile's ``clk`` pin early by the tile's insertion delay at each corner, and the tile's constraints give its inputs a 60 ps minimum for what is left. The top estimate allows up to 16,000 instances with hold buffers.
+     - flat timing across the hierarchy at FF
+   * - DR-8
+     - At 32 columns an element sent with a plain load in cycle L has columns 32 to 63 evaluated in cycle L+5, after the new row 0 was written at edge L+5, and it gets neither matrix's product.
+     - medium
+     - At 32 columns the window is cycles L to L+63. The trial synthesis kept 64 columns and the tile refuses any other value at elaboration. The built window is L+1 to L+63.
+     - test=window (elements in cycles L and L+64 at the built setting)
+   * - DR-9
+     - With each reset synchronized in its own domain, the logic stayed in reset for two cycles after ``presetn`` or ``rst_n`` rose, while ``apb_pready`` was 1 and the streams have no stall. A CONTROL write in the first cycle after reset was lost but completed on the bus.
+     - medium
+     - The chip's reset controller deasserts both resets synchronously. They are timed as inputs and used directly, and each port accepts a transfer in the first cycle after its reset ends.
+     - test=resets (each reset alone in mid-traffic, with an access in the first cycle after it)
+   * - DR-10
+     - The tile's port list had one-bit ``scan_in`` and ``scan_out``, which is one chain of about 4,300 flops against the limit of 600.
+     - low
+     - Eight chains in each tile (``scan_in[7:0]``, ``scan_out[7:0]``), at most 538 flops each at the trial count, and 221 signal pins on the tile's south edge.
+     - floorplan and scan check script, scan shift simulation
+   * - R2-1
+     - A BIST start written during a matrix load began March C- at once. The rows read after it came from SRAMs that the march was overwriting, so the tiles took march patterns as the active matrix. MATRIX_VALID was set at the end of the load and no flag was raised.
+     - high
+     - The start stays pending in clk while the sequencer has a read enabled, up to the load's last read at edge L+65, and the run begins in cycle L+66. Loads and store writes are refused with BIST_TRAFFIC from the start command until the run ends, and the load completes with the stored matrix.
+     - test=collisions
+   * - R2-2
+     - After a ``power_good`` loss in ON the sequencer passed ISOLATE, OFF and WAIT_GOOD on consecutive edges, because ``power_good`` was already low, so ``power_request`` dropped for only 1 ns, which the regulator need not see. Clearing POWER_ENABLE in WAIT_GOOD also left the request high.
+     - high
+     - OFF holds ``power_request`` low for at least 128 cycles, counted from every entry to OFF and held at 0 during a core reset. WAIT_GOOD returns to OFF when POWER_ENABLE is 0, ahead of a ``power_good`` rise in the same cycle.
+     - test=power
+   * - R2-3
+     - A core reset during BIST cleared the clk side, but BUSY in pclk waited for a DONE that never came and stayed 1 for good. A start written during a core reset was lost the same way. It never ran and BUSY stayed set.
+     - medium
+     - BUSY is the pclk start flag ORed with the synchronized core BIST activity, and the flag clears once the start is acknowledged and the core reports no BIST pending or running. The core reset aborts BIST with DONE 0. A start written while pclk sees the core in reset is dropped and does not set BUSY, because no port takes a transfer while the logic behind it is in reset. One whose request reached clk during the reset is acknowledged without effect, and BUSY clears with DONE 0.
+     - test=resets
+   * - R2-4
+     - ERROR clears written in consecutive APB transfers met a busy handshake, and the second clear was dropped, leaving its flag set.
+     - medium
+     - Cleared bits are ORed into a pending mask in pclk and sent together when the handshake is idle, and pending or in-flight bits read 0. An APB reset loads the mask with all five bits, and ERROR reads 0 from the first cycle after it.
+     - test=resets (clears in consecutive transfers)

@@ -344,6 +344,7 @@ class BmmModel:
         powered_on = self.power.state == ON
         if not powered_on and self.load is not None:
             self.load["aborted"] = True
+            self.last_load = None
 
         # element lanes and load command
         if inputs.rst_n:
@@ -413,6 +414,7 @@ class BmmModel:
                 self.last_load = None
             if self.load is not None:
                 self.load["aborted"] = True
+                self.last_load = None
             self.matrix_valid = False
             self.array = None
             for due in list(self.flight):
