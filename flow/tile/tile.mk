@@ -1,0 +1,85 @@
+TILE_BUILD    ?= build/bmm_tile
+TILE_THREADS  ?= 8
+TILE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+TILE_NLDM     := $(TILE_PLATFORM)/lib/NLDM
+TILE_LIBDIR   := $(TILE_BUILD)/lib
+TILE_GROUPS   := AO INVBUF OA SIMPLE
+TILE_VTS      ?= RVT
+
+tile_libs = $(foreach vt,$(TILE_VTS),$(foreach group,$(TILE_GROUPS),$(TILE_LIBDIR)/asap7sc7p5t_$(group)_$(vt)_$(1).lib) \
+	$(TILE_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+tile_vt_lef = $(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(subst SLVT,SL,$(1)))_1x_220121a.lef
+
+TILE_SS_LIBS := $(call tile_libs,SS)
+TILE_FF_LIBS := $(call tile_libs,FF)
+TILE_LEFS    := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TILE_VTS),$(call tile_vt_lef,$(vt)))
+TILE_RTL     := rtl/bmm_pkg.sv rtl/bmm_clock_gate.sv rtl/bmm_array.sv rtl/bmm_tree.sv rtl/bmm_tile.sv
+TILE_SDC     := constraints/bmm_tile.sdc
+
+TILE_ENV = TILE_BUILD=$(TILE_BUILD) TILE_PLATFORM=$(TILE_PLATFORM) TILE_SDC=$(TILE_SDC) \
+	TILE_SS_LIBS="$(TILE_SS_LIBS)" TILE_FF_LIBS="$(TILE_FF_LIBS)" TILE_LEFS="$(TILE_LEFS)"
+TILE_OPENROAD = env $(TILE_ENV) openroad -no_init -exit -threads $(TILE_THREADS)
+TILE_PYTHON   = env $(TILE_ENV) openroad -no_init -exit -threads $(TILE_THREADS) -python
+# each stage leaves its wall time beside its log
+TILE_TIME     = /usr/bin/time -f "%e s" -o $(TILE_BUILD)/logs/$(1).time
+
+.PHONY: tile-synth tile-floorplan tile-global tile-place tile-abstract tile-clean
+
+tile-synth: $(TILE_BUILD)/synth.v
+tile-floorplan: $(TILE_BUILD)/5_pins.odb
+tile-global: $(TILE_BUILD)/7_scan.odb
+tile-place: $(TILE_BUILD)/8_place.odb $(TILE_BUILD)/bmm_tile_place.png
+tile-abstract: $(TILE_BUILD)/bmm_tile.lef $(TILE_BUILD)/bmm_tile_slow.lib $(TILE_BUILD)/bmm_tile_fast.lib
+
+$(TILE_LIBDIR)/%.lib:
+	@mkdir -p $(TILE_LIBDIR)
+	zcat $(firstword $(sort $(wildcard $(TILE_NLDM)/$*_nldm_*.lib.gz))) > $@
+
+$(TILE_BUILD)/synth.v: flow/tile/synth.tcl $(TILE_RTL) $(TILE_SS_LIBS)
+	@mkdir -p $(TILE_BUILD)/reports $(TILE_BUILD)/logs
+	$(call TILE_TIME,1_synth) env TMPDIR=/tmp $(TILE_ENV) TILE_RTL="$(TILE_RTL)" \
+	yosys -q -l $(TILE_BUILD)/logs/1_synth.log -c flow/tile/synth.tcl
+
+$(TILE_BUILD)/1_floorplan.odb: flow/tile/floorplan.tcl $(TILE_BUILD)/synth.v
+	$(call TILE_TIME,1_floorplan) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/1_floorplan.log flow/tile/floorplan.tcl
+
+$(TILE_BUILD)/2_keepout.odb: flow/tile/keepout.py $(TILE_BUILD)/1_floorplan.odb
+	$(call TILE_TIME,2_keepout) $(TILE_PYTHON) -log $(TILE_BUILD)/logs/2_keepout.log flow/tile/keepout.py
+
+$(TILE_BUILD)/3_scan_swap.odb: flow/tile/scan_swap.py $(TILE_BUILD)/2_keepout.odb
+	$(call TILE_TIME,3_scan_swap) $(TILE_PYTHON) -log $(TILE_BUILD)/logs/3_scan_swap.log flow/tile/scan_swap.py
+
+$(TILE_BUILD)/4_pdn.odb: flow/tile/pdn.tcl flow/tile/checks.tcl $(TILE_BUILD)/3_scan_swap.odb
+	$(call TILE_TIME,4_pdn) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/4_pdn.log flow/tile/pdn.tcl
+
+$(TILE_BUILD)/5_pins.odb: flow/tile/pins.py $(TILE_BUILD)/4_pdn.odb
+	$(call TILE_TIME,5_pins) $(TILE_PYTHON) -log $(TILE_BUILD)/logs/5_pins.log flow/tile/pins.py
+
+$(TILE_BUILD)/6_global.odb: flow/tile/global.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_BUILD)/5_pins.odb
+	$(call TILE_TIME,6_global) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/6_global.log flow/tile/global.tcl
+
+$(TILE_BUILD)/7_stitch.odb: flow/tile/scan_stitch.py $(TILE_BUILD)/6_global.odb
+	$(call TILE_TIME,7_stitch) $(TILE_PYTHON) -log $(TILE_BUILD)/logs/7_stitch.log flow/tile/scan_stitch.py
+
+$(TILE_BUILD)/7_scan.odb: flow/tile/scan_check.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_BUILD)/7_stitch.odb
+	$(call TILE_TIME,7_scan) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/7_scan.log flow/tile/scan_check.tcl
+
+$(TILE_BUILD)/8_place.odb: flow/tile/place.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_BUILD)/7_scan.odb
+	$(call TILE_TIME,8_place) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/8_place.log flow/tile/place.tcl
+
+# the picture is drawn by KLayout, since the OpenROAD GUI writes no image without a display
+$(TILE_BUILD)/bmm_tile_place.png: flow/tile/picture.tcl flow/tile/picture.py $(TILE_BUILD)/8_place.odb
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/8_picture.log flow/tile/picture.tcl
+	rm -f $@
+	klayout -zz -r flow/tile/picture.py -rd def_file=$(TILE_BUILD)/8_place.def -rd lefs="$(TILE_LEFS)" -rd png=$@ \
+	>> $(TILE_BUILD)/logs/8_picture.log 2>&1
+
+$(TILE_BUILD)/bmm_tile.lef $(TILE_BUILD)/bmm_tile_slow.lib &: flow/tile/abstract.tcl $(TILE_SDC) $(TILE_BUILD)/8_place.odb
+	$(call TILE_TIME,9_abstract_slow) env TILE_CORNER=slow $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/9_abstract_slow.log flow/tile/abstract.tcl
+
+$(TILE_BUILD)/bmm_tile_fast.lib: flow/tile/abstract.tcl $(TILE_SDC) $(TILE_BUILD)/8_place.odb $(TILE_FF_LIBS)
+	$(call TILE_TIME,9_abstract_fast) env TILE_CORNER=fast $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/9_abstract_fast.log flow/tile/abstract.tcl
+
+tile-clean:
+	rm -f $(TILE_BUILD)/synth.v $(TILE_BUILD)/*.odb $(TILE_BUILD)/*.def $(TILE_BUILD)/*.lef $(TILE_BUILD)/*.lib $(TILE_BUILD)/*.png
