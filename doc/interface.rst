@@ -469,7 +469,7 @@ A load accepted in cycle L reads the store in cycles L+1 to L+64 (edges L+2 to L
    * - BIST start written during a core reset
      - dropped, BUSY stays 0 and DONE reads 0. A start written in the two ``pclk`` cycles before ``pclk`` sees the reset can already be on its way. It is then acknowledged without effect and BUSY clears with DONE 0.
    * - ERROR clear written during a core reset
-     - held in ``pclk`` and sent when the reset ends
+     - dropped. The core reset has already cleared ERROR.
    * - Core reset alone
      - pipeline emptied, load and BIST aborted (DONE 0, BUSY clears), ERROR cleared, power through ISOLATE to OFF with ``power_request`` low for at least 128 cycles after the reset
    * - APB reset alone

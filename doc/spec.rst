@@ -149,7 +149,7 @@ A core reset alone (``rst_n`` low, ``presetn`` high) does the following:
 - ERROR clears, because its flags are kept in clk.
 - The power sequencer sets isolation on the first reset edge and drops ``power_request`` one edge later (ISOLATE, then OFF). After the reset it stays in OFF for at least 128 cycles, then powers the tiles up again if POWER_ENABLE is 1, and a matrix must be reloaded.
 - A BIST start written once pclk sees the reset (two pclk edges after ``rst_n`` falls) is dropped and BUSY stays 0. A start written just before that may already be on its way, and clk acknowledges it without effect, after which BUSY clears with DONE 0.
-- An ERROR clear written during the reset waits in pclk and is sent when the reset ends.
+- An ERROR clear written once pclk sees the reset is dropped, since the reset has already cleared ERROR.
 
 An APB reset alone (``presetn`` low, ``rst_n`` high) does the following:
 

@@ -170,6 +170,8 @@ module bmm_regs (
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       clear_pending <= 5'h1F;
+    end else if (!core_running_p) begin
+      clear_pending <= 5'd0;
     end else if (clear_launch) begin
       clear_pending <= clear_write;
     end else begin
@@ -222,8 +224,8 @@ module bmm_regs (
   // bist start
   assign start_write = access_write && apb_paddr == BIST_CONTROL && apb_pwdata[0];
 
-  // A start written while the core is in reset is dropped, because no port takes a transfer while the
-  // logic behind it is in reset.
+  // A start written while the core is in reset is dropped like a clear, because no port takes a
+  // transfer while the logic behind it is in reset.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       start_pending <= 1'b0;
