@@ -3,10 +3,12 @@ BUILD := build
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL := rtl/bmm_pkg.sv $(filter-out rtl/bmm_pkg.sv,$(wildcard rtl/*.sv))
 
-.PHONY: ci model-check rtl-elaborate limits-check
+.PHONY: ci model-check rtl-elaborate limits-check bench-check tile-early
 
-ci: model-check rtl-elaborate limits-check
-	@echo "3 passed, 0 failed"
+CI_STEPS := model-check rtl-elaborate limits-check bench-check tile-place tile-early
+
+ci: $(CI_STEPS)
+	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
 model-check:
 	python3 model/test_bmm_model.py
@@ -23,3 +25,13 @@ limits-check:
 
 -include flow/tile/tile.mk
 -include flow/top/top.mk
+
+# bench, its mutants, and the tile tested where it stands
+bench-check:
+	signoff run signoff/bmm.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bmm
+	signoff run signoff/bmm_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bmm_tile
+
+# constraints and taps of the placed tile in every mode
+tile-early: build/bmm_tile/8_place.odb
+	signoff run signoff/bmm_tile.toml --early build/bmm_tile/8_place.odb --out $(BUILD)/signoff/ci-bmm_tile-early
+

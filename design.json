@@ -31,8 +31,9 @@
     "top": "bmm_tb",
     "files": ["tb/models/fakeram_256x64.v", "tb/bmm_regulator.sv", "tb/bmm_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 30,
+    "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=loads", "+test=window", "+test=collisions", "+test=power", "+test=bist", "+test=resets"]
   },
   "spec": "doc/spec.rst",

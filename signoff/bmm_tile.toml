@@ -1,0 +1,34 @@
+include = "signoff/bmm_tile.limits.toml"
+design = "designs/bmm_tile.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# power and IR activity of all lanes streaming while the store is written
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
+[files]
+synth = "build/bmm_tile/synth.v"
+odb = "build/bmm_tile/13_fill.odb"
+gds = "build/bmm_tile/bmm_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bmm_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bmm_tile.sdc"]
+
+# tile ports: every input goes straight to a flop and every output comes straight from one, beside
+# the top's own flops, so 300 ps of the cycle is left outside the tile each way
+[[timing.port]]
+name = "*"
+input_ns = [0.06, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
