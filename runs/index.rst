@@ -1,0 +1,30 @@
+Runs
+====
+
+Each run is named by level and number. Timing is at the SS corner with 5% OCV derates and 30 ps setup uncertainty. Before the clock tree the clocks are ideal. Hold is at FF. Area is the standard-cell area from the stage's own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Instances
+     - Record
+   * - tile-1
+     - 2bd9201
+     - placement
+     - +147.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,721
+     - 23,611
+     - :doc:`tile-1`
