@@ -29,30 +29,30 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 # the SRAM has a typical view only, so it gets 10% at every corner
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# sign-off takes the tile abstract, like the SRAM, as a view without corners of its own, so it
+# gets the same 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */bmm_tile]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */bmm_tile]
 
 # mode
 if {$mode eq "shift"} {
+    # shift mode selects the scan inputs of every flop and opens every clock gate
     set_case_analysis 1 [get_ports scan_en]
+    # test_mode also releases isolation and the tile input hold during shift
     set_case_analysis 1 [get_ports test_mode]
 } else {
+    # scan enable stays low in functional operation
     set_case_analysis 0 [get_ports scan_en]
+    # test mode stays low in functional operation
     set_case_analysis 0 [get_ports test_mode]
 }
 
-# tiles switched off: the sequencer's isolation register holds 1 and the tile clock gates are closed
+# tiles switched off: the sequencer holds isolation at 1 and the tile clock gates closed
 if {$mode eq "tiles_off"} {
-    set tile_gate_enables [get_pins u_tile_gate*/ENA]
-    if {![llength $tile_gate_enables]} {
-        error "bmm.sdc: no tile clock gate found"
-    }
-    set_case_analysis 0 $tile_gate_enables
-
-    set isolation_register [get_pins u_power.isolate*/QN]
-    if {[llength $isolation_register] != 1} {
-        error "bmm.sdc: expected one isolation register, found [llength $isolation_register]"
-    }
-    # the register keeps its state on QN, so isolation = 1 is QN = 0
-    set_case_analysis 0 $isolation_register
+    # the tile clock gates are disabled while VDD_BMM is off
+    set_case_analysis 0 [get_pins {u_tile_gate*.u_icg/ENA}]
+    # the isolation register holds 1, which the flop stores inverted on QN
+    set_case_analysis 0 [get_pins {u_power.isolate_q_reg/QN}]
 }
 
 # drivers and loads
@@ -101,16 +101,26 @@ set_false_path -hold -from [get_ports power_good]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports power_request]
 set_false_path -hold -to [get_ports power_request]
 
-# scan
+# scan, chain 70 on pclk and the rest on clk
 set scan_inputs [get_ports {scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
-set_input_delay {*}$clk_outside -max 3000 $scan_inputs
-set_input_delay {*}$clk_outside -min 0 $scan_inputs
-set_output_delay {*}$clk_outside -max 3000 $scan_outputs
-set_output_delay {*}$clk_outside -min 0 $scan_outputs
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 70} {incr chain} {
+    lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$clk_outside -max 3000 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 3000 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+set_input_delay {*}$pclk_outside -max 3000 [get_ports {scan_in[70]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[70]}]
+set_output_delay {*}$pclk_outside -max 3000 [get_ports {scan_out[70]}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[70]}]
 if {$mode ne "shift"} {
-    # scan_en is 0 outside shift, so no scan input is captured and no scan output is sampled
-    set_false_path -from $scan_inputs
+    # outside shift the tester holds every scan input low and samples no scan output, and scan_en is 0
+    set_case_analysis 0 $scan_inputs
     set_false_path -to $scan_outputs
 }
 
@@ -121,3 +131,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# presetn reaches the top up to 4 ns after pclk and is also synchronized into clk, so its bound there
+# is the outside budget plus one clk period inside
+set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]

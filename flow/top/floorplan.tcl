@@ -7,7 +7,7 @@ foreach lef $::env(TOP_LEFS) {
 read_verilog $build/synth.v
 link_design bmm
 
-# die from the tile rows and the spine
+# die from the tile rows, the channels and the spine
 set tile_master [[ord::get_db] findMaster bmm_tile]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set tile_width [expr {[$tile_master getWidth] / double($dbu)}]

@@ -8,7 +8,7 @@ from openroad import Design, Tech
 build = os.environ["TOP_BUILD"]
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{build}/1_floorplan.odb")
+design.readDb(f"{build}/2_scan_swap.odb")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
@@ -49,8 +49,10 @@ tile_width = tiles[0].getMaster().getWidth() / dbu
 tile_height = tiles[0].getMaster().getHeight() / dbu
 
 # tile origins sit on the M5 track grid so that mirrored copies keep their pins on track
-tile_pitch = math.floor((tile_width + channel) / 0.048) * 0.048
-west = math.floor((die_width - 3 * tile_pitch - tile_width) / 0.048) * 0.048
+# channels are at most 10 um, and the west channel carries the top's own scan ports
+track = 0.048
+tile_pitch = math.floor((tile_width + channel) / track) * track
+west = math.floor(channel / track) * track
 column_x = [west + column * tile_pitch for column in range(4)]
 for k, tile in enumerate(tiles):
     if k < 4:
@@ -86,4 +88,4 @@ for south, north in ((spine_south, row_south), (row_south + sram_height, spine_n
     strip = odb.dbBlockage_create(block, um(row_west), um(south + 1.0), um(row_east), um(north - 1.0))
     strip.setMaxDensity(50.0)
 
-design.writeDb(f"{build}/2_macros.odb")
+design.writeDb(f"{build}/3_macros.odb")

@@ -6,7 +6,7 @@ from openroad import Design, Tech
 build = os.environ["TOP_BUILD"]
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{build}/3_pins.odb")
+design.readDb(f"{build}/4_pins.odb")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
@@ -83,4 +83,4 @@ for offset, kind in ((power_offset, "power"), (ground_offset, "ground")):
             add("VDD_BMM", m8, 0.0, low, width, high)
         y += pitch
 
-design.writeDb(f"{build}/4_mesh.odb")
+design.writeDb(f"{build}/5_mesh.odb")

@@ -1,12 +1,14 @@
+source flow/top/checks.tcl
 set build $::env(TOP_BUILD)
-read_db $build/4_mesh.odb
+read_db $build/5_mesh.odb
+check_macros
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1.0 -halo_width_y 1.0
 
 # supplies
-add_global_connection -net VDD -inst_pattern {^(?!u_tile).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern {^(?!u_tile[0-7]$).*} -pin_pattern {^VDD$} -power
 add_global_connection -net VDD_BMM -inst_pattern {^u_tile[0-7]$} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -48,8 +50,9 @@ add_pdn_connect -grid mesh -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VDD_BMM
-check_power_grid -net VSS
+check_supplies
+foreach net {VDD VDD_BMM VSS} {
+    check_power_grid -net $net -error_file $build/reports/6_pdn_$net.rpt
+}
 
-write_db $build/5_pdn.odb
+write_db $build/6_pdn.odb

@@ -7,7 +7,7 @@ from openroad import Design, Tech
 build = os.environ["TOP_BUILD"]
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{build}/2_macros.odb")
+design.readDb(f"{build}/3_macros.odb")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
@@ -112,4 +112,4 @@ unplaced = [bterm.getName() for bterm in block.getBTerms()
             if bterm.getSigType() not in ("POWER", "GROUND") and not bterm.getBPins()]
 assert not unplaced, f"ports without a pin: {unplaced}"
 print(f"placed {len(placed)} pins")
-design.writeDb(f"{build}/3_pins.odb")
+design.writeDb(f"{build}/4_pins.odb")

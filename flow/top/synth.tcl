@@ -15,6 +15,9 @@ hierarchy -check -top bmm
 
 # generic synthesis, flat
 synth -top bmm -flatten -noabc
+# flops take their register's name, which the constraints and the scan stitching look up;
+# Tcl's own rename shadows the yosys command, so it goes through yosys
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 opt_clean -purge
 
 # flops with scan twins

@@ -12,7 +12,8 @@ pins += [(f"scan_out[{i}]", "output") for i in range(8)]
 lef = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "MACRO bmm_tile", "  CLASS BLOCK ;",
        "  ORIGIN 0 0 ;", "  FOREIGN bmm_tile 0 0 ;", f"  SIZE {side:.3f} BY {side:.3f} ;", "  SYMMETRY X Y ;"]
 def pin(name, direction, x, layer="M5", use="SIGNAL"):
-    x = round(round(x / 0.048) * 0.048, 3)
+    # on the M5 track grid, which the top keeps by placing tiles on multiples of the pitch
+    x = round(round((x - 0.012) / 0.048) * 0.048 + 0.012, 3)
     lef.extend([f"  PIN {name}", f"    DIRECTION {direction.upper()} ;", f"    USE {use} ;", "    PORT",
                 f"      LAYER {layer} ;", f"        RECT {x-0.012:.3f} 0.000 {x+0.012:.3f} 0.240 ;", "    END", f"  END {name}"])
 step = side / 64
@@ -46,7 +47,7 @@ setup = ['      timing () {', '        related_pin : "clk" ;', '        timing_t
 clk2q = ['      timing () {', '        related_pin : "clk" ;', '        timing_type : rising_edge ;',
          '        cell_rise (scalar) { values ("90") ; }', '        cell_fall (scalar) { values ("90") ; }',
          '        rise_transition (scalar) { values ("20") ; }', '        fall_transition (scalar) { values ("20") ; }', '      }']
-lib = ["library (bmm_tile) {", '  delay_model : table_lookup ;', '  time_unit : "1ps" ;', '  voltage_unit : "1V" ;',
+lib = ["library (LIBRARY) {", '  delay_model : table_lookup ;', '  time_unit : "1ps" ;', '  voltage_unit : "1V" ;',
        '  current_unit : "1mA" ;', '  capacitive_load_unit (1, ff) ;', '  pulling_resistance_unit : "1kohm" ;',
        '  leakage_power_unit : "1uW" ;', '  nom_voltage : 0.7 ;', '  nom_temperature : 25 ;', '  nom_process : 1 ;']
 for w in (6, 8, 64):
@@ -60,4 +61,6 @@ lib += ["    pin (result_valid) {", "      direction : output ;"] + clk2q + ["  
 lib += bus("elem_data", 64, "input", setup) + bus("load_data", 64, "input", setup) + bus("load_row", 6, "input", setup)
 lib += bus("scan_in", 8, "input", setup) + bus("result_data", 64, "output", clk2q) + bus("scan_out", 8, "output", clk2q)
 lib += ["  }", "}"]
-(out / "bmm_tile.lib").open("w").write("\n".join(lib) + "\n")
+# one view a corner, named as the tile's abstracts are
+for corner in ("slow", "fast"):
+    (out / f"bmm_tile_{corner}.lib").open("w").write("\n".join(lib).replace("LIBRARY", f"bmm_tile_{corner}") + "\n")

@@ -1,0 +1,123 @@
+# sdc queries that match nothing stop the run
+proc read_sdc_strictly {path} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $path} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} {
+        error "$path: $message"
+    }
+}
+
+# unconstrained endpoints, missing port delays, unclocked registers, loops
+proc check_constraints {report} {
+    set mode $::env(SIGNOFF_MODE)
+    if {$mode ne "func"} {
+        # OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1 (shift), and the
+        # registers behind a gate held closed (tiles_off) leave their loads without an arrival, so
+        # endpoints in these modes are judged by signoff's early run alone
+        set clean [check_setup -verbose -no_input_delay -multiple_clock -loops -generated_clocks > $report]
+    } else {
+        set clean [check_setup -verbose > $report]
+    }
+    set file [open $report a+]
+    seek $file 0
+    puts -nonewline [read $file]
+    puts $file "$mode: check_setup [expr {$clean ? {clean} : {not clean}}]"
+    close $file
+    if {!$clean} {
+        error "check_setup is not clean in $mode, see $report"
+    }
+}
+
+# every supply pin on a supply net of its own kind
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                if {$open < 10} {
+                    puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are not on a supply net"
+    }
+}
+
+# macros fixed inside the die, on the manufacturing grid, in their planned orientation, apart
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set allowed [dict create bmm_tile {R0 MX} fakeram_256x64 {R0 MY}]
+    set boxes {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set location [$inst getLocation]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus]"
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend faults "$name leaves the die"
+        }
+        if {[lindex $location 0] % $grid || [lindex $location 1] % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        set master [[$inst getMaster] getName]
+        if {![dict exists $allowed $master] || [$inst getOrient] ni [dict get $allowed $master]} {
+            lappend faults "$name ($master) is [$inst getOrient]"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $box
+    }
+    if {[llength $faults]} {
+        error "illegal macros: [join $faults {; }]"
+    }
+    puts "[expr {[llength $boxes] / 2}] macros legal"
+}
+
+# slow and fast corners with the mode's constraints
+proc read_timing {mode} {
+    define_corners ss ff
+    foreach lib $::env(TOP_SS_LIBS) {
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::env(TOP_FF_LIBS) {
+        read_liberty -corner ff $lib
+    }
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc_strictly $::env(TOP_SDC)
+    source $::env(TOP_PLATFORM)/setRC.tcl
+    set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+}
