@@ -3,9 +3,9 @@ BUILD := build
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL := rtl/bmm_pkg.sv $(filter-out rtl/bmm_pkg.sv,$(wildcard rtl/*.sv))
 
-.PHONY: ci model-check rtl-elaborate limits-check bench-check tile-early
+.PHONY: ci model-check rtl-elaborate limits-check bench-check tile-early top-early
 
-CI_STEPS := model-check rtl-elaborate limits-check bench-check tile-place tile-early
+CI_STEPS := model-check rtl-elaborate limits-check bench-check tile-place tile-early top-place top-early top-check
 
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
@@ -25,6 +25,7 @@ limits-check:
 
 -include flow/tile/tile.mk
 -include flow/top/top.mk
+-include flow/checks.mk
 
 # bench, its mutants, and the tile tested where it stands
 bench-check:
@@ -34,4 +35,8 @@ bench-check:
 # constraints and taps of the placed tile in every mode
 tile-early: build/bmm_tile/8_place.odb
 	signoff run signoff/bmm_tile.toml --early build/bmm_tile/8_place.odb --out $(BUILD)/signoff/ci-bmm_tile-early
+
+# the top's constraints and taps, on the tile views that it was placed with
+top-early: build/bmm/9_place.odb
+	signoff run signoff/bmm.toml --early build/bmm/9_place.odb -D tile_views=$(patsubst %/,%,$(dir $(TOP_TILE_LEF))) --out $(BUILD)/signoff/ci-bmm-early
 
