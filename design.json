@@ -38,7 +38,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/bmm_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "bmm_tile"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/bmm.sdc"]},
   "goal": {"figure": "throughput_gbps", "claimed": null},
