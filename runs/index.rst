@@ -28,3 +28,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 3,721
      - 23,611
      - :doc:`tile-1`
+   * - top-1
+     - 23aa657
+     - placement
+     - +3.7
+     - 0
+     - +2.7 (ideal clocks)
+     - 0 (trial global route)
+     - not run
+     - 2,060 (logic cells)
+     - 20,318
+     - :doc:`top-1`
