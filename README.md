@@ -2,26 +2,60 @@
 
 The bit-matrix multiply unit of a vector processor. It multiplies 64-bit elements by a stationary 64x64 bit matrix over GF(2). Eight identical tiles on a switched supply (VDD_BMM) each serve one lane. The top level holds a store of 16 matrices in four 256x64 SRAMs, the load sequencer, lane staging with output clamps, an APB register block with the power sequencer, and a March C- memory BIST. The kit is ASAP7 and the clock is 1.0 GHz at SS.
 
-No layout exists yet, so there is no picture.
+<img src="runs/pictures/top-1-place.png" width="480" alt="placed top, run top-1">
+
+The placed top of run top-1: eight tiles (blue) in two rows either side of the spine, the four SRAMs (orange) upright in facing pairs, and the lane stages coloured by pipeline stage.
 
 ## Status
 
-The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs.
+The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off.
 
-| target | specification | measured | source |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 512 Gb/s | not measured (no testbench yet) | |
-| latency | at most 7 cycles | not measured | |
-| tile instances | about 23,000 | not measured by a committed script | |
-| top own instances | about 12,000 | 3,230 flops after top synthesis with tile stubs, cell count not read | flow/top/top.mk, make top-synth |
-| placed WNS at SS | within 50 ps | not run | |
+| throughput | 512 Gb/s | 512 Gb/s (bench_throughput_gbps) | bench test=workload, 2c80aab |
+| latency | at most 7 cycles | 7 cycles (bench_latency_cycles) | bench test=workload, 2c80aab |
+| tile instances | about 23,000 | 21,188 cells at synthesis, 23,611 instances placed (1,118 taps) | tile-1, 2bd9201 |
+| top own instances | about 12,000 | 8,837 cells at synthesis, 12,106 logic cells placed plus 8,200 tap and end cells | top-1, 23aa657 |
+| tile utilization | 52% | 51.9% after the scan swap, 55.4% placed | tile-1 |
+| top aspect ratio | about 1.6:1 | 373.72 x 234.86 um, 1.59:1 | top-1 |
+| placed WNS at SS, tile | within 50 ps | +147.6 ps, ideal clocks | tile-1 |
+| placed WNS at SS, top | within 50 ps | +3.7 ps, ideal clocks, on tile views from a placed tile (estimate) | top-1 |
+| scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 524 | tile-1, top-1 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI, 2c80aab |
+| SLVT share | at most 28% | 0% at placement (RVT tile, RVT and LVT top) | tile-1, top-1 |
+| static IR drop | 3% at 1.25 x peak | not run | |
+| routed timing, DRC, LVS | SIGNOFF PASS | not run | |
 
-What exists: the RTL of every unit (rtl/), the team's SRAM simulation model (tb/models/fakeram_256x64.v), the reference model with a self-check (model/), drafts of doc/interface.rst, doc/design_review.rst and doc/spec.rst, the SDC of the tile and the top (untested in a timing tool), and the top-level floorplan, pin, grid and placement stages (flow/top/), of which only synthesis has run on the real RTL.
-
-Open: the testbench (design.json names bench files that do not exist yet, so `signoff run --only design,bench` fails), the tile flow, placement of both levels, the bump map, the floorplan check script, scan, clock trees, routing and every sign-off check. The control RTL passed only a unit-level simulation that is not committed. The locked planned cell counts (46,000 for the tile and 24,000 for the top) are twice the specification's estimates of 23,000 and 12,000 instances.
+Runs and their records are in runs/index.rst.
 
 ## Test command
 
     make ci
 
-It runs the reference model's self-check, elaborates the whole RTL in Yosys with the kit cells and the SRAM as black boxes, and validates the two limits files. It does not run the bench, the flow or `signoff run`, which are not ready.
+`.ci/run` installs what is missing and calls it. It runs the reference model's self-check, elaborates the RTL in Yosys, validates the limits, runs `signoff run signoff/bmm.toml --only lock,design,bench,mutants` and the tile's bench, places the tile (`make tile-place`) and holds it to its constraints with `signoff run --early`, places the top on the tile's stub views (`make top-place`) with its own early sign-off, and runs `scripts/check_floorplan.py` on both placed databases. Each flow stage stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or placement, or an unconnected supply. It takes about 11 minutes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| tb/ | the top-level testbench, the regulator model and the SRAM simulation model |
+| tests/cases/ | test inputs written by tests/cases/gen_cases.py from the reference model |
+| model/ | the reference model and its self-check |
+| constraints/ | SDC by level and mode, and the UPF |
+| flow/tile/, flow/top/ | the OpenROAD and Yosys stages of each level, under make |
+| scripts/ | bump map generator and floorplan check |
+| signoff/ | sign-off configurations, locked limits and the pending list |
+| doc/ | specification, interface and design review |
+| runs/ | run table and records with layout pictures |
+
+## Closed and open
+
+Closed: the specification, interface and review table; the RTL of every unit; the testbench with its seven runs, each passing under `signoff` with the mutants check; synthesis and placement of both levels at full size with placed WNS at SS within 50 ps.
+
+Open:
+
+- Clock trees, routing, GDS and the full sign-off of both levels, with the scan shift simulation, the four-state simulation, flat timing and the IR figures per rail.
+- Four mutants survive. Each changes only what the tiles see while they are off (input data not forced to 0 at isolation in the sequencer and in lane staging, tile reset never asserted, tile clock left on). The tiles keep their state in RTL simulation, their outputs are clamped and a matrix must be reloaded, so no test at the ports can see these changes. Only a power-aware simulation could.
+- The locked planned cell counts (46,000 for the tile and 24,000 for the top) are twice the specification's estimates of 23,000 and 12,000 instances, which loosens the size check. It is listed in signoff/pending.
+- The top's sign-off configuration uses the tile's slow Liberty view as its typical view, since the tile flow writes slow and fast views only.
