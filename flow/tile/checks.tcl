@@ -48,3 +48,33 @@ proc check_supplies {{grid true}} {
         }
     }
 }
+
+# both corners in one session serve repair, because the tile has no generated clock whose latency could mix them
+proc read_corners {} {
+    suppress_message STA 1212
+    # the fast SIMPLE library adds a plain XOR and XNOR arc beside the conditional ones, which the
+    # slow one lacks, so the fast corner times those cells by their conditional arcs
+    suppress_message STA 1111
+    define_corners ss ff
+    foreach corner {ss ff} {
+        foreach lib $::env(TILE_[string toupper $corner]_LIBS) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc report_corners {stage} {
+    set reports $::env(TILE_BUILD)/reports
+    foreach corner {ss ff} {
+        set file $reports/${stage}_timing_$corner.txt
+        report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 > $file
+        report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+        report_clock_latency -scenes $corner -digits 1 >> $file
+        puts "$stage $corner"
+        report_checks -path_delay max -scenes $corner -format slack_only
+        report_checks -path_delay min -scenes $corner -format slack_only
+    }
+    report_tns -max
+    report_tns -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+}

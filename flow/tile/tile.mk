@@ -16,6 +16,8 @@ TILE_FF_LIBS := $(call tile_libs,FF)
 TILE_LEFS    := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TILE_VTS),$(call tile_vt_lef,$(vt)))
 TILE_RTL     := rtl/bmm_pkg.sv rtl/bmm_clock_gate.sv rtl/bmm_array.sv rtl/bmm_tree.sv rtl/bmm_tile.sv
 TILE_SDC     := constraints/bmm_tile.sdc
+TILE_GDS     := $(foreach vt,$(TILE_VTS),$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(subst SLVT,SL,$(vt)))_220121a.gds)
+TILE_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(TILE_BUILD)/reports/14_$(mode)_$(corner).txt))
 
 TILE_ENV = TILE_BUILD=$(TILE_BUILD) TILE_PLATFORM=$(TILE_PLATFORM) TILE_SDC=$(TILE_SDC) \
 	TILE_SS_LIBS="$(TILE_SS_LIBS)" TILE_FF_LIBS="$(TILE_FF_LIBS)" TILE_LEFS="$(TILE_LEFS)"
@@ -24,13 +26,21 @@ TILE_PYTHON   = env $(TILE_ENV) openroad -no_init -exit -threads $(TILE_THREADS)
 # each stage leaves its wall time beside its log
 TILE_TIME     = /usr/bin/time -f "%e s" -o $(TILE_BUILD)/logs/$(1).time
 
-.PHONY: tile-synth tile-floorplan tile-global tile-place tile-abstract tile-clean
+.PHONY: tile-synth tile-floorplan tile-global tile-place tile-cts tile-repair tile-groute tile-route tile-fill tile-gds tile-report tile-abstract tile tile-clean
 
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/5_pins.odb
 tile-global: $(TILE_BUILD)/7_scan.odb
 tile-place: $(TILE_BUILD)/8_place.odb $(TILE_BUILD)/bmm_tile_place.png
+tile-cts: $(TILE_BUILD)/9_cts.odb
+tile-repair: $(TILE_BUILD)/10_repair.odb
+tile-groute: $(TILE_BUILD)/11_groute.odb
+tile-route: $(TILE_BUILD)/12_route.odb
+tile-fill: $(TILE_BUILD)/13_fill.odb
+tile-gds: $(TILE_BUILD)/bmm_tile.gds
+tile-report: $(TILE_REPORTS)
 tile-abstract: $(TILE_BUILD)/bmm_tile.lef $(TILE_BUILD)/bmm_tile_slow.lib $(TILE_BUILD)/bmm_tile_fast.lib
+tile: tile-gds tile-report tile-abstract
 
 $(TILE_LIBDIR)/%.lib:
 	@mkdir -p $(TILE_LIBDIR)
@@ -75,11 +85,38 @@ $(TILE_BUILD)/bmm_tile_place.png: flow/tile/picture.tcl flow/tile/picture.py $(T
 	klayout -zz -r flow/tile/picture.py -rd def_file=$(TILE_BUILD)/8_place.def -rd lefs="$(TILE_LEFS)" -rd png=$@ \
 	>> $(TILE_BUILD)/logs/8_picture.log 2>&1
 
-$(TILE_BUILD)/bmm_tile.lef $(TILE_BUILD)/bmm_tile_slow.lib &: flow/tile/abstract.tcl $(TILE_SDC) $(TILE_BUILD)/8_place.odb
-	$(call TILE_TIME,9_abstract_slow) env TILE_CORNER=slow $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/9_abstract_slow.log flow/tile/abstract.tcl
+$(TILE_BUILD)/9_cts.odb: flow/tile/cts.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_BUILD)/8_place.odb
+	$(call TILE_TIME,9_cts) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/9_cts.log flow/tile/cts.tcl
 
-$(TILE_BUILD)/bmm_tile_fast.lib: flow/tile/abstract.tcl $(TILE_SDC) $(TILE_BUILD)/8_place.odb $(TILE_FF_LIBS)
-	$(call TILE_TIME,9_abstract_fast) env TILE_CORNER=fast $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/9_abstract_fast.log flow/tile/abstract.tcl
+$(TILE_BUILD)/10_repair.odb: flow/tile/repair.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_FF_LIBS) $(TILE_BUILD)/9_cts.odb
+	$(call TILE_TIME,10_repair) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/10_repair.log flow/tile/repair.tcl
+
+$(TILE_BUILD)/11_groute.odb: flow/tile/route_global.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_BUILD)/10_repair.odb
+	$(call TILE_TIME,11_groute) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/11_groute.log flow/tile/route_global.tcl
+
+$(TILE_BUILD)/12_route.odb: flow/tile/route_detail.tcl $(TILE_BUILD)/11_groute.odb
+	$(call TILE_TIME,12_route) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/12_route.log flow/tile/route_detail.tcl
+
+$(TILE_BUILD)/13_fill.odb: flow/tile/fill.tcl $(TILE_BUILD)/12_route.odb
+	$(call TILE_TIME,13_fill) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/13_fill.log flow/tile/fill.tcl
+
+# the kit's cell layouts are read in place, and only the merged stream is written
+$(TILE_BUILD)/bmm_tile.gds: flow/tile/stream.py $(TILE_BUILD)/13_fill.odb
+	$(call TILE_TIME,13_gds) klayout -zz -r flow/tile/stream.py -rd tech_file=$(TILE_PLATFORM)/KLayout/asap7.lyt \
+	-rd lefs="$(TILE_LEFS)" -rd def_file=$(TILE_BUILD)/13_fill.def -rd design=bmm_tile -rd gds_files="$(TILE_GDS)" \
+	-rd gds_file=$@ > $(TILE_BUILD)/logs/13_gds.log 2>&1
+
+# one mode and one corner a session, as sign-off times them
+$(TILE_BUILD)/reports/14_%.txt: flow/tile/report.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_BUILD)/13_fill.odb
+	env TILE_MODE=$(word 1,$(subst _, ,$*)) TILE_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/14_$*.log flow/tile/report.tcl
+
+$(TILE_BUILD)/bmm_tile.lef $(TILE_BUILD)/bmm_tile_slow.lib &: flow/tile/abstract.tcl $(TILE_SDC) $(TILE_BUILD)/13_fill.odb
+	$(call TILE_TIME,15_abstract_slow) env TILE_CORNER=slow $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/15_abstract_slow.log flow/tile/abstract.tcl
+
+$(TILE_BUILD)/bmm_tile_fast.lib: flow/tile/abstract.tcl $(TILE_SDC) $(TILE_BUILD)/13_fill.odb $(TILE_FF_LIBS)
+	$(call TILE_TIME,15_abstract_fast) env TILE_CORNER=fast $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/15_abstract_fast.log flow/tile/abstract.tcl
 
 tile-clean:
-	rm -f $(TILE_BUILD)/synth.v $(TILE_BUILD)/*.odb $(TILE_BUILD)/*.def $(TILE_BUILD)/*.lef $(TILE_BUILD)/*.lib $(TILE_BUILD)/*.png
+	rm -f $(TILE_BUILD)/synth.v $(TILE_BUILD)/*.odb $(TILE_BUILD)/*.def $(TILE_BUILD)/*.lef $(TILE_BUILD)/*.lib $(TILE_BUILD)/*.png \
+	$(TILE_BUILD)/*.spef $(TILE_BUILD)/13_fill.v $(TILE_BUILD)/bmm_tile.gds

@@ -1,0 +1,34 @@
+source flow/tile/checks.tcl
+set build $::env(TILE_BUILD)
+read_db $build/10_repair.odb
+read_corners
+set ::clock_tree_built 1
+read_constraints func
+source $::env(TILE_PLATFORM)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHLx* DLLx*}
+
+# the clock keeps to M4 and up, as its wires were estimated on M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/11_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners 11_groute_before
+
+# repair on routed estimates, rerouting only what moved
+# Scan links between flops of different clock gates see up to 40 ps of early and late latency apart
+# at the fast corner, and the reroute after the repair shifts it by a few ps, hence the 10 ps margin.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/11_congestion_repair.rpt
+
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+report_corners 11_groute
+write_db $build/11_groute.odb
