@@ -39,3 +39,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,060 (logic cells)
      - 20,318
      - :doc:`top-1`
+   * - tile-2
+     - 55bc870
+     - sign-off (GDS)
+     - +88.5
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 4,064
+     - 25,472 and 1,118 taps
+     - :doc:`tile-2`
