@@ -60,7 +60,10 @@ A hold ECO on the routed database (102 buffers at an 8 ps margin, 216 nets rerou
 Sign-off
 --------
 
-The first full run failed equiv and rtl, because scan is added after synthesis (``fail registers: 4298 of 4298 registers' next states differ from the synthesised netlist``). ``[[inserted]]`` now holds ``scan_en`` at 0 for these comparisons and names the scan ports, and both pass. The next run gave SIGNOFF OPEN with record as the only open item, which the run with ``--record`` then wrote.
+The first full run failed equiv and rtl, because scan is added after synthesis (``fail registers: 4298 of 4298 registers' next states differ from the synthesised netlist``). ``[[inserted]]`` now holds ``scan_en`` at 0 for these comparisons and names the scan ports, and both pass. The next run gave SIGNOFF OPEN with record as the only open item. A run with ``--record`` wrote the figures to ``runs/signoff.csv``, and the run after it ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bmm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Sign-off figures: setup slack +88.5 ps (func, SS), hold slack +1.7 ps (FF, scan link from a row 24 flop to a row 25 flop), clock latency 290 ps at SS and 151 ps at FF, clock skew 32 ps, port skew 22 ps, clock slew 40.9 ps, power 4.52 mW at the workload, static IR drop 0.18% against the tile's share of 0.3%, no DRC beyond the 13,211 markers in rule classes that stock blocks break too, 60.4% utilization and 4,063.6 um2 of cells.
 
