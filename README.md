@@ -23,8 +23,11 @@ The design is not signed off. `signoff` (the machine's sign-off command, `signof
 | scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 524 | tile-1, top-1 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI, 2c80aab |
 | SLVT share | at most 28% | 0% at placement (RVT tile, RVT and LVT top) | tile-1, top-1 |
-| static IR drop | 3% at 1.25 x peak | not run | |
-| routed timing, DRC, LVS | SIGNOFF PASS | not run | |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS bmm_tile, 27 checks passed | tile-2, 55bc870 |
+| tile routed timing | met at SS and FF | setup +88.5 ps at SS, hold +1.7 ps at FF | tile-2 |
+| tile static IR drop | 0.3% at the workload, the tile's share of 3% at 1.25 x peak | VDD 0.18%, VSS 0.14% at the workload, fed at the 19 M6 pin shapes (0.23% scaled to 1.25 x) | tile-2 |
+| tile power | about 3 mW estimated | 4.52 mW at the workload | tile-2 |
+| top routed timing, IR drop, DRC, LVS | SIGNOFF PASS | not finished | |
 
 Runs and their records are in runs/index.rst.
 
@@ -32,7 +35,7 @@ Runs and their records are in runs/index.rst.
 
     make ci
 
-`.ci/run` installs what is missing and calls it. It runs the reference model's self-check, elaborates the RTL in Yosys, validates the limits, runs `signoff run signoff/bmm.toml --only lock,design,bench,mutants` and the tile's bench, places the tile (`make tile-place`) and holds it to its constraints with `signoff run --early`, places the top on the tile's stub views (`make top-place`) with its own early sign-off, and runs `scripts/check_floorplan.py` on both placed databases. Each flow stage stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or placement, or an unconnected supply. It takes about 11 minutes.
+`.ci/run` installs what is missing and calls it. It runs the reference model's self-check, elaborates the RTL in Yosys, validates the limits, runs `signoff run signoff/bmm.toml --only lock,design,bench,mutants` and the tile's bench, places the tile (`make tile-place`) and holds it to its constraints with `signoff run --early`, places the top on the tile's stub views (`make top-place`) with its own early sign-off, and runs `scripts/check_floorplan.py` on both placed databases. Each flow stage stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or placement, or an unconnected supply. It takes about 12 minutes.
 
 ## Layout of the repository
 
@@ -51,11 +54,14 @@ Runs and their records are in runs/index.rst.
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the RTL of every unit; the testbench with its seven runs, each passing under `signoff` with the mutants check; synthesis and placement of both levels at full size with placed WNS at SS within 50 ps.
+Closed: the specification, interface and review table; the RTL of every unit; the testbench with its seven runs, each passing under `signoff` with the mutants check; synthesis and placement of both levels at full size with placed WNS at SS within 50 ps; the tile from placement to GDS with SIGNOFF PASS; the four-state simulation and the scan flush of every chain of both levels (`make fourstate scan-sim-tile scan-sim-top`).
+
+`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile and then the top, and runs the team's own checks. It takes about two hours, most of it in detailed routing.
 
 Open:
 
-- Clock trees, routing, GDS and the full sign-off of both levels, with the scan shift simulation, the four-state simulation, flat timing and the IR figures per rail.
+- The top's routing, GDS and full sign-off, flat timing across the hierarchy, and the IR figures per rail summed over the levels at 1.25 times the workload.
+- The tile's hold margin at FF is +1.7 ps, set by scan links between flops of different row gates. Flat timing at the top may read it some picoseconds worse.
 - Four mutants survive. Each changes only what the tiles see while they are off (input data not forced to 0 at isolation in the sequencer and in lane staging, tile reset never asserted, tile clock left on). The tiles keep their state in RTL simulation, their outputs are clamped and a matrix must be reloaded, so no test at the ports can see these changes. Only a power-aware simulation could.
 - The locked planned cell counts (46,000 for the tile and 24,000 for the top) are twice the specification's estimates of 23,000 and 12,000 instances, which loosens the size check. It is listed in signoff/pending.
 - The top's sign-off configuration uses the tile's slow Liberty view as its typical view, since the tile flow writes slow and fast views only.
