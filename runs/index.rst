@@ -50,3 +50,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 4,064
      - 25,472 and 1,118 taps
      - :doc:`tile-2`
+   * - top-2
+     - see record
+     - global route
+     - -44.6
+     - -336
+     - -8.5
+     - 0
+     - not run
+     - 2,401 (logic cells)
+     - 23,806
+     - :doc:`top-2`
