@@ -3,7 +3,7 @@ BUILD := build
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL := rtl/bmm_pkg.sv $(filter-out rtl/bmm_pkg.sv,$(wildcard rtl/*.sv))
 
-.PHONY: ci model-check rtl-elaborate limits-check bench-check tile-early top-early
+.PHONY: ci signoff model-check rtl-elaborate limits-check bench-check tile-early top-early
 
 CI_STEPS := model-check rtl-elaborate limits-check bench-check tile-place tile-early top-place top-early top-check fourstate scan-sim-tile
 
@@ -29,7 +29,7 @@ limits-check:
 
 # bench, its mutants, and the tile tested where it stands
 bench-check:
-	signoff run signoff/bmm.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bmm
+	signoff run signoff/bmm.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bmm
 	signoff run signoff/bmm_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci-bmm_tile
 
 # constraints and taps of the placed tile in every mode
@@ -39,4 +39,17 @@ tile-early: build/bmm_tile/8_place.odb
 # the top's constraints and taps, on the tile views that it was placed with
 top-early: build/bmm/9_place.odb
 	signoff run signoff/bmm.toml --early build/bmm/9_place.odb -D tile_views=$(patsubst %/,%,$(dir $(TOP_TILE_LEF))) --out $(BUILD)/signoff/ci-bmm-early
+
+# Every level from the checkout to GDS, then the sign-off of the tile and the top and the team's own
+# checks. The top is made in a second make, so that it reads the tile's routed views.
+signoff:
+	$(MAKE) tile
+	$(MAKE) top-gds
+	status=0; \
+	signoff run signoff/bmm_tile.toml --out $(BUILD)/signoff/bmm_tile || status=1; \
+	signoff run signoff/bmm.toml --out $(BUILD)/signoff/bmm || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) scan-sim-tile scan-sim-top SCAN_TILE_DB=build/bmm_tile/13_fill.odb SCAN_TOP_DB=build/bmm/14_fill.odb || status=1; \
+	$(MAKE) top-check TOP_CHECK_TILE=build/bmm_tile/13_fill.odb || status=1; \
+	exit $$status
 

@@ -134,3 +134,11 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # presetn reaches the top up to 4 ns after pclk and is also synchronized into clk, so its bound there
 # is the outside budget plus one clk period inside
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
+# rst_n is also synchronized into pclk. Its input delay counts from a register at the mean clk arrival,
+# late-derated by 5%, which the clk to pclk bound leaves out, so its own bound adds that arrival at the
+# latest corner to one clk period.
+set clk_mean 0.0
+foreach corner [sta::scenes] {
+    set clk_mean [expr {max($clk_mean, 1.05 * [mean_clock_arrival clk $corner])}]
+}
+set_max_delay [expr {1000 + $clk_mean}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]

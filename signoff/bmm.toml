@@ -27,6 +27,7 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "bmm_tile"
 lef = "$tile_views/bmm_tile.lef"
 lib = { slow = "$tile_views/bmm_tile_slow.lib", typical = "$tile_views/bmm_tile_slow.lib", fast = "$tile_views/bmm_tile_fast.lib" }
+gds = "$tile_views/bmm_tile.gds"
 
 # power and IR activity of all lanes streaming while the store is written
 [power]
@@ -74,3 +75,8 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[files]
+synth = "build/bmm/synth.v"
+odb = "build/bmm/14_fill.odb"
+gds = "build/bmm/bmm.gds"

@@ -121,3 +121,52 @@ proc read_timing {mode} {
     source $::env(TOP_PLATFORM)/setRC.tcl
     set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 }
+
+# clock arrivals at each corner: registers, SRAM pins, and each tile's pin plus the tile's own
+# insertion delay from its clock tree path arcs, which should land on the registers' mean
+proc tile_insertion {lib} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set delays {}
+    foreach kind {min max} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}]
+        regexp $pattern $text -> delay
+        lappend delays $delay
+    }
+    return $delays
+}
+
+# with both corners loaded the latest arrival is the slow corner's and the earliest the fast one's
+proc report_clock_arrivals {report} {
+    set file [open $report w]
+    set ss_lib [lindex $::env(TOP_SS_LIBS) end]
+    set ff_lib [lindex $::env(TOP_FF_LIBS) end]
+    foreach corner {ss ff} property {arrival_max_rise arrival_min_rise} lib [list $ss_lib $ff_lib] {
+        set sums [dict create]
+        foreach pin [get_pins -hierarchical */CLK] {
+            if {![get_property $pin is_register_clock]} {
+                continue
+            }
+            set clock [get_property [lindex [get_property $pin clocks] 0] name]
+            dict lappend sums $clock [get_property $pin $property]
+        }
+        foreach clock [lsort [dict keys $sums]] {
+            set arrivals [dict get $sums $clock]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            puts $file [format "%s %s, %d registers: min %.1f mean %.1f max %.1f ps" $corner $clock \
+                [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+        }
+        foreach pin [get_pins -hierarchical {u_store*u_macro/clk}] {
+            puts $file [format "%s %s %.1f ps" $corner [get_full_name $pin] [get_property $pin $property]]
+        }
+        lassign [tile_insertion $lib] early late
+        foreach pin [get_pins u_tile*/clk] {
+            set arrival [get_property $pin $property]
+            puts $file [format "%s %s %.1f ps, with the tile's insertion %.1f to %.1f ps" $corner \
+                [get_full_name $pin] $arrival [expr {$arrival + $early}] [expr {$arrival + $late}]]
+        }
+    }
+    close $file
+    puts [exec cat $report]
+}

@@ -41,8 +41,10 @@ check_macros
 # reports
 estimate_parasitics -placement
 set reports $build/reports
+utl::redirectFileBegin $reports/9_place_area.txt
 report_design_area
-report_design_area > $reports/9_place_area.txt
+report_cell_usage
+utl::redirectFileEnd
 report_cell_usage -verbose
 # setup binds at ss and hold at ff
 report_worst_slack -max > $reports/9_place_slack.txt

@@ -39,7 +39,8 @@ TOP_PYTHON   = env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) -p
 # each stage logs its wall time beside its log
 TOP_TIME     = /usr/bin/time -f "%e s" -o $(TOP_BUILD)/logs/$(1).time
 
-.PHONY: top-synth top-floorplan top-global top-place top-congestion top-bumps top-check top-clean
+.PHONY: top-synth top-floorplan top-global top-place top-congestion top-bumps top-check top-clean \
+	top-cts top-repair top-groute top-route top-fill top-gds
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/6_pdn.odb
@@ -47,6 +48,12 @@ top-global: $(TOP_BUILD)/8_scan.odb $(TOP_BUILD)/reports/8_constraints.txt
 top-place: $(TOP_BUILD)/9_place.odb $(TOP_BUILD)/reports/9_constraints.txt $(TOP_BUILD)/bmm_place.png
 top-congestion: $(TOP_BUILD)/reports/9_congestion.txt
 top-bumps: flow/top/bumps.csv flow/top/bump_sources.toml
+top-cts: $(TOP_BUILD)/10_cts.odb
+top-repair: $(TOP_BUILD)/11_repair.odb
+top-groute: $(TOP_BUILD)/12_groute.odb
+top-route: $(TOP_BUILD)/13_route.odb
+top-fill: $(TOP_BUILD)/14_fill.odb
+top-gds: $(TOP_BUILD)/bmm.gds
 
 $(TOP_LIBDIR)/%.lib:
 	@mkdir -p $(TOP_LIBDIR)
@@ -88,6 +95,30 @@ $(TOP_BUILD)/8_scan.odb: flow/top/scan_stitch.py $(TOP_BUILD)/7_global.odb
 $(TOP_BUILD)/9_place.odb: flow/top/place.tcl $(TOP_TIMING) $(TOP_BUILD)/8_scan.odb
 	$(call TOP_TIME,9_place) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/9_place.log flow/top/place.tcl
 
+$(TOP_BUILD)/10_cts.odb: flow/top/cts.tcl $(TOP_TIMING) $(TOP_BUILD)/9_place.odb
+	$(call TOP_TIME,10_cts) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/10_cts.log flow/top/cts.tcl
+
+$(TOP_BUILD)/11_repair.odb: flow/top/repair.tcl $(TOP_TIMING) $(TOP_BUILD)/10_cts.odb
+	$(call TOP_TIME,11_repair) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/11_repair.log flow/top/repair.tcl
+
+$(TOP_BUILD)/12_groute.odb: flow/top/route_global.tcl $(TOP_TIMING) $(TOP_BUILD)/11_repair.odb
+	$(call TOP_TIME,12_groute) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/12_groute.log flow/top/route_global.tcl
+
+$(TOP_BUILD)/13_route.odb: flow/top/route_detail.tcl $(TOP_BUILD)/12_groute.odb
+	$(call TOP_TIME,13_route) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/13_route.log flow/top/route_detail.tcl
+
+$(TOP_BUILD)/14_fill.odb: flow/top/fill.tcl $(TOP_BUILD)/13_route.odb
+	$(call TOP_TIME,14_fill) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/14_fill.log flow/top/fill.tcl
+
+# the kit's cell layouts and the tile's stream are read in place; the kit has no fakeram layout
+TOP_TILE_GDS ?= $(dir $(TOP_TILE_LEF))bmm_tile.gds
+TOP_GDS      := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+$(TOP_BUILD)/bmm.gds: flow/top/stream.py $(TOP_BUILD)/14_fill.odb $(TOP_TILE_GDS)
+	$(call TOP_TIME,14_gds) klayout -zz -r flow/top/stream.py -rd tech_file=$(TOP_PLATFORM)/KLayout/asap7.lyt \
+	-rd lefs="$(abspath $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_SRAM_LEF) $(TOP_TILE_LEF))" \
+	-rd def_file=$(TOP_BUILD)/14_fill.def -rd design=bmm -rd gds_files="$(TOP_GDS)" \
+	-rd tile_gds_files="$(TOP_TILE_GDS)" -rd allowed_empty=fakeram_ -rd gds_file=$@ > $(TOP_BUILD)/logs/14_gds.log 2>&1
+
 # every mode's constraints are read on the stage's database, each mode in a session of its own
 top_constraints = for mode in func shift tiles_off; do \
 	$(call TOP_TIME,$(1)_constraints_$$mode) env SIGNOFF_MODE=$$mode TOP_STAGE=$(1) TOP_DB=$(2) \
@@ -123,4 +154,5 @@ top-check:
 	  --top $(TOP_BUILD)/9_place.odb --tile $(TOP_CHECK_TILE)
 
 top-clean:
-	rm -f $(TOP_BUILD)/synth.v $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.png $(TOP_BUILD)/reports/*_constraints*.txt
+	rm -f $(TOP_BUILD)/synth.v $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.png $(TOP_BUILD)/reports/*_constraints*.txt \
+	$(TOP_BUILD)/14_fill.def $(TOP_BUILD)/14_fill.v $(TOP_BUILD)/bmm.gds

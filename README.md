@@ -22,6 +22,7 @@ The design is not signed off. `signoff` (the machine's sign-off command, `signof
 | placed WNS at SS, top | within 50 ps | +3.7 ps, ideal clocks, on tile views from a placed tile (estimate) | top-1 |
 | scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 524 | tile-1, top-1 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI, 2c80aab |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.9% of branches | CI, signoff coverage |
 | SLVT share | at most 28% | 0% at placement (RVT tile, RVT and LVT top) | tile-1, top-1 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS bmm_tile, 27 checks passed | tile-2, 55bc870 |
 | tile routed timing | met at SS and FF | setup +88.5 ps at SS, hold +1.7 ps at FF | tile-2 |
@@ -35,7 +36,7 @@ Runs and their records are in runs/index.rst.
 
     make ci
 
-`.ci/run` installs what is missing and calls it. It runs the reference model's self-check, elaborates the RTL in Yosys, validates the limits, runs `signoff run signoff/bmm.toml --only lock,design,bench,mutants` and the tile's bench, places the tile (`make tile-place`) and holds it to its constraints with `signoff run --early`, places the top on the tile's stub views (`make top-place`) with its own early sign-off, and runs `scripts/check_floorplan.py` on both placed databases. Each flow stage stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or placement, or an unconnected supply. It takes about 12 minutes.
+`.ci/run` installs what is missing and calls it. It runs the reference model's self-check, elaborates the RTL in Yosys, validates the limits, runs `signoff run signoff/bmm.toml --only lock,design,bench,mutants,coverage` and the tile's bench, places the tile (`make tile-place`) and holds it to its constraints with `signoff run --early`, places the top on the tile's stub views (`make top-place`) with its own early sign-off, runs `scripts/check_floorplan.py` on both placed databases, and runs the four-state simulation and the scan flush of the placed tile. Each flow stage stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or placement, or an unconnected supply. It takes about 13 minutes.
 
 ## Layout of the repository
 
