@@ -51,7 +51,7 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 25,472 and 1,118 taps
      - :doc:`tile-2`
    * - top-2
-     - see record
+     - 30745ee
      - global route
      - -44.6
      - -336

@@ -28,7 +28,8 @@ The design is not signed off. `signoff` (the machine's sign-off command, `signof
 | tile routed timing | met at SS and FF | setup +88.5 ps at SS, hold +1.7 ps at FF | tile-2 |
 | tile static IR drop | 0.3% at the workload, the tile's share of 3% at 1.25 x peak | VDD 0.18%, VSS 0.14% at the workload, fed at the 19 M6 pin shapes (0.23% scaled to 1.25 x) | tile-2 |
 | tile power | about 3 mW estimated | 4.52 mW at the workload | tile-2 |
-| top routed timing, IR drop, DRC, LVS | SIGNOFF PASS | not finished | |
+| top timing after the clock tree | met at SS and FF | SS WNS -44.6 ps, TNS -336 ps, FF hold -8.5 ps on global-route parasitics, no overflow | top-2, 30745ee |
+| top routing, IR drop, DRC, LVS | SIGNOFF PASS | not reached: detailed routing did not finish | top-2 |
 
 Runs and their records are in runs/index.rst.
 
@@ -57,12 +58,16 @@ Runs and their records are in runs/index.rst.
 
 Closed: the specification, interface and review table; the RTL of every unit; the testbench with its seven runs, each passing under `signoff` with the mutants check; synthesis and placement of both levels at full size with placed WNS at SS within 50 ps; the tile from placement to GDS with SIGNOFF PASS; the four-state simulation and the scan flush of every chain of both levels (`make fourstate scan-sim-tile scan-sim-top`).
 
-`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile and then the top, and runs the team's own checks. It takes about two hours, most of it in detailed routing.
+`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile and then the top, and runs the team's own checks. It has not yet been run end to end. The tile's stages took about an hour in run tile-2, most of it in detailed routing, and the top's detailed routing has not finished.
 
 Open:
 
-- The top's routing, GDS and full sign-off, flat timing across the hierarchy, and the IR figures per rail summed over the levels at 1.25 times the workload.
+- The top's detailed routing, fill, GDS and full sign-off. On global-route parasitics the top misses setup by 44.6 ps at SS (lane input registers, E1 clock-gate enables, `out_data` and `rst_n` into the pclk reset synchronizer) and hold by 8.5 ps at FF, and its registers on port paths arrive over 620 to 739 ps at SS, against 30 ps either side of the mean. The kit has no GDS of the SRAM, so its cells stay empty in the top's stream. Each item is listed in signoff/pending.
+- Flat timing across the hierarchy, the IR figures per rail summed over the levels at 1.25 times the workload, and the gate-level power-cycle and BIST runs on the top's final netlist.
+- RTL freeze is not declared.
 - The tile's hold margin at FF is +1.7 ps, set by scan links between flops of different row gates. Flat timing at the top may read it some picoseconds worse.
 - Four mutants survive. Each changes only what the tiles see while they are off (input data not forced to 0 at isolation in the sequencer and in lane staging, tile reset never asserted, tile clock left on). The tiles keep their state in RTL simulation, their outputs are clamped and a matrix must be reloaded, so no test at the ports can see these changes. Only a power-aware simulation could.
 - The locked planned cell counts (46,000 for the tile and 24,000 for the top) are twice the specification's estimates of 23,000 and 12,000 instances, which loosens the size check. It is listed in signoff/pending.
+- The tile's own sign-off drew two more surviving mutants (a load row index bit stuck at 1, and the element valid register's reset stuck inactive); the bars passed, and no better test has been written for them yet.
+- The tile and top flows repeat some code (flop swap, stream and fill scripts), which could be shared.
 - The top's sign-off configuration uses the tile's slow Liberty view as its typical view, since the tile flow writes slow and fast views only.
