@@ -26,6 +26,7 @@ limits-check:
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 -include flow/checks.mk
+-include flow/flat.mk
 
 # bench, its mutants, and the tile tested where it stands
 bench-check:

@@ -1,5 +1,6 @@
 TOP_BUILD    ?= build/bmm
 TOP_THREADS  ?= 4
+TOP_ROUTE_THREADS ?= 8
 TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 TOP_NLDM     := $(TOP_PLATFORM)/lib/NLDM
@@ -105,7 +106,7 @@ $(TOP_BUILD)/12_groute.odb: flow/top/route_global.tcl $(TOP_TIMING) $(TOP_BUILD)
 	$(call TOP_TIME,12_groute) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/12_groute.log flow/top/route_global.tcl
 
 $(TOP_BUILD)/13_route.odb: flow/top/route_detail.tcl $(TOP_BUILD)/12_groute.odb
-	$(call TOP_TIME,13_route) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/13_route.log flow/top/route_detail.tcl
+	$(call TOP_TIME,13_route) env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/13_route.log flow/top/route_detail.tcl
 
 $(TOP_BUILD)/14_fill.odb: flow/top/fill.tcl $(TOP_BUILD)/13_route.odb
 	$(call TOP_TIME,14_fill) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/14_fill.log flow/top/fill.tcl
