@@ -1,6 +1,9 @@
 include = ["signoff/bmm.limits.toml", "flow/top/bump_sources.toml"]
 design = "design.json"
 
+# the top simulates eight tiles as RTL and streams their layout into its own
+patience = 3
+
 # the tile's views; CI places the top on the stub views (-D tile_views=build/bmm/stub)
 [vars]
 tile_views = "build/bmm_tile"
