@@ -38,3 +38,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# the tile on its own ports: rows out of order and resets in mid-traffic, which the top never sends
+[[extra_bench]]
+top = "bmm_tile_tb"
+files = ["tb/bmm_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=rows", "+test=resets"]

@@ -165,6 +165,7 @@ module bmm_tb;
   logic [63:0] load_rows [64];
   logic        load_known = 1'b0;
   logic        load_aborted = 1'b0;
+  longint      results_lost_from = -1;
   int          power_on = 0;
   int          bist_state = 0;
   logic [4:0]  errors_must = '0;
@@ -297,7 +298,8 @@ module bmm_tb;
     // element lanes
     if (in_valid != 0) begin
       if (!window && matrix_valid && power_on == 1) begin
-        expect_results(now, in_valid, 1'b0);
+        if (results_lost_from < 0 || now < results_lost_from)
+          expect_results(now, in_valid, 1'b0);
       end
       else if (!window && matrix_valid && power_on == CHANGING) begin
         expect_results(now, in_valid, 1'b1);
@@ -1311,6 +1313,43 @@ module bmm_tb;
     expect_register(STATUS_REG, ON, 32'h77, "STATUS after a core reset");
     check_errors("core reset in ON");
     load_matrix(2, 1'b1);
+    probe_array();
+
+    // DR-3: test_mode holds the request high and opens the clamps and tile clocks, but the tiles still go into
+    // reset when they leave ON. power_good falls in cycle start and the sequencer reaches ISOLATE in start+3.
+    // Elements up to start-2 pass the open clamps, those in start-1 to start+1 are lost in the tile reset, and
+    // later ones are dropped.
+    section("DR-3: power_good lost with test_mode set");
+    test_mode = 1'b1;
+    stream(20);
+    start = cycle + 4;
+    results_lost_from = start - 1;
+    while (cycle < start + 14) begin
+      if (cycle == start)
+        glitch = 1'b1;
+      if (cycle == start + 6)
+        glitch = 1'b0;
+      if (cycle == start + 2) begin
+        model_power_off();
+        results_lost_from = -1;
+      end
+      if (cycle == start + 10 && power_request !== 1'b1)
+        mismatch("power_request fell with test_mode set");
+      put_elements(8'hFF);
+      next_cycle();
+    end
+
+    // test_mode is left under a core reset, as after a scan test, so that the request then stays low for the
+    // full 128 cycles and the regulator is not asked again too soon
+    test_mode = 1'b0;
+    core_reset(4);
+    if (power_request !== 1'b0)
+      mismatch("power_request is high in OFF after test_mode was cleared");
+    wait_power(ON, 3000, "test_mode cleared in OFF");
+    model_power_on();
+    expect_register(STATUS_REG, ON, 32'h77, "STATUS after test_mode was cleared");
+    check_errors("power_good lost with test_mode set");
+    load_matrix(3, 1'b1);
     probe_array();
 
     // POWER_ENABLE cleared while power_good rises in WAIT_GOOD; either order ends in OFF
