@@ -65,7 +65,16 @@ module bmm_mbist (
     end
   end
 
-  assign bist_active = pending | running;
+  // pending or running, held in a flop of its own because it is synchronized into pclk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else if (start && !pending && !running) begin
+      bist_active <= 1'b1;
+    end else if (check_last) begin
+      bist_active <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -40,7 +40,6 @@ module bmm_sequencer (
   logic       transpose;
   logic       read_valid;
   logic [5:0] read_row;
-  logic       read_transpose;
   logic       isolate_q;
   logic       hold_start;
   logic       broadcast_clk;
@@ -109,10 +108,8 @@ module bmm_sequencer (
   always_ff @(posedge clk) begin
     if (load_start) begin
       read_row <= 6'd0;
-      read_transpose <= command_transpose;
     end else begin
       read_row <= row;
-      read_transpose <= transpose;
     end
   end
 
@@ -150,7 +147,7 @@ module bmm_sequencer (
       tile_load_data <= 64'd0;
     end else begin
       tile_load_row <= read_row;
-      tile_load_transpose <= read_transpose;
+      tile_load_transpose <= transpose;
       tile_load_data <= read_data;
     end
   end
