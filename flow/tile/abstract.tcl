@@ -2,7 +2,7 @@ source flow/tile/checks.tcl
 set build $::env(TILE_BUILD)
 set corner $::env(TILE_CORNER)
 read_db $build/13_fill.odb
-read_libs [dict get {slow ss fast ff} $corner]
+read_libs [dict get {slow ss fast ff typical tt} $corner]
 set ::env(TILE_ABSTRACT) 1
 set ::clock_tree_built 1
 read_constraints func

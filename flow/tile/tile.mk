@@ -13,6 +13,7 @@ tile_vt_lef = $(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(subst SLVT,
 
 TILE_SS_LIBS := $(call tile_libs,SS)
 TILE_FF_LIBS := $(call tile_libs,FF)
+TILE_TT_LIBS := $(call tile_libs,TT)
 TILE_LEFS    := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TILE_VTS),$(call tile_vt_lef,$(vt)))
 TILE_RTL     := rtl/bmm_pkg.sv rtl/bmm_clock_gate.sv rtl/bmm_array.sv rtl/bmm_tree.sv rtl/bmm_tile.sv
 TILE_SDC     := constraints/bmm_tile.sdc
@@ -20,7 +21,7 @@ TILE_GDS     := $(foreach vt,$(TILE_VTS),$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(p
 TILE_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(TILE_BUILD)/reports/14_$(mode)_$(corner).txt))
 
 TILE_ENV = TILE_BUILD=$(TILE_BUILD) TILE_PLATFORM=$(TILE_PLATFORM) TILE_SDC=$(TILE_SDC) \
-	TILE_SS_LIBS="$(TILE_SS_LIBS)" TILE_FF_LIBS="$(TILE_FF_LIBS)" TILE_LEFS="$(TILE_LEFS)"
+	TILE_SS_LIBS="$(TILE_SS_LIBS)" TILE_FF_LIBS="$(TILE_FF_LIBS)" TILE_TT_LIBS="$(TILE_TT_LIBS)" TILE_LEFS="$(TILE_LEFS)"
 TILE_OPENROAD = env $(TILE_ENV) openroad -no_init -exit -threads $(TILE_THREADS)
 TILE_PYTHON   = env $(TILE_ENV) openroad -no_init -exit -threads $(TILE_THREADS) -python
 # each stage leaves its wall time beside its log
@@ -39,7 +40,7 @@ tile-route: $(TILE_BUILD)/12_route.odb
 tile-fill: $(TILE_BUILD)/13_fill.odb
 tile-gds: $(TILE_BUILD)/bmm_tile.gds
 tile-report: $(TILE_REPORTS)
-tile-abstract: $(TILE_BUILD)/bmm_tile.lef $(TILE_BUILD)/bmm_tile_slow.lib $(TILE_BUILD)/bmm_tile_fast.lib
+tile-abstract: $(TILE_BUILD)/bmm_tile.lef $(TILE_BUILD)/bmm_tile_slow.lib $(TILE_BUILD)/bmm_tile_fast.lib $(TILE_BUILD)/bmm_tile_typical.lib
 tile: tile-gds tile-report tile-abstract
 
 $(TILE_LIBDIR)/%.lib:
@@ -116,6 +117,9 @@ $(TILE_BUILD)/bmm_tile.lef $(TILE_BUILD)/bmm_tile_slow.lib &: flow/tile/abstract
 
 $(TILE_BUILD)/bmm_tile_fast.lib: flow/tile/abstract.tcl $(TILE_SDC) $(TILE_BUILD)/13_fill.odb $(TILE_FF_LIBS)
 	$(call TILE_TIME,15_abstract_fast) env TILE_CORNER=fast $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/15_abstract_fast.log flow/tile/abstract.tcl
+
+$(TILE_BUILD)/bmm_tile_typical.lib: flow/tile/abstract.tcl $(TILE_SDC) $(TILE_BUILD)/13_fill.odb $(TILE_TT_LIBS)
+	$(call TILE_TIME,15_abstract_typical) env TILE_CORNER=typical $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/15_abstract_typical.log flow/tile/abstract.tcl
 
 tile-clean:
 	rm -f $(TILE_BUILD)/synth.v $(TILE_BUILD)/*.odb $(TILE_BUILD)/*.def $(TILE_BUILD)/*.lef $(TILE_BUILD)/*.lib $(TILE_BUILD)/*.png \

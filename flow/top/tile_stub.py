@@ -62,5 +62,5 @@ lib += bus("elem_data", 64, "input", setup) + bus("load_data", 64, "input", setu
 lib += bus("scan_in", 8, "input", setup) + bus("result_data", 64, "output", clk2q) + bus("scan_out", 8, "output", clk2q)
 lib += ["  }", "}"]
 # one view a corner, named as the tile's abstracts are
-for corner in ("slow", "fast"):
+for corner in ("slow", "typical", "fast"):
     (out / f"bmm_tile_{corner}.lib").open("w").write("\n".join(lib).replace("LIBRARY", f"bmm_tile_{corner}") + "\n")
