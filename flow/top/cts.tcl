@@ -64,8 +64,12 @@ foreach side {west east} pair {{0 1} {2 3}} {
     foreach column $pair {
         lassign [lindex $columns $column] x y
         set net [clock_buffer BUFx8_ASAP7_75t_R clkbuf_tiles_$column $side_net $x $y]
-        [[$block findInst u_tile_gate$column.u_icg] findITerm CLK] connect $net
-        [[$block findInst u_tile_gate[expr {$column + 4}].u_icg] findITerm CLK] connect $net
+        # the wrapper's ICGx1 left 140 ps of slew at SS on the tile's clock pin, hence the larger gate
+        foreach tile [list $column [expr {$column + 4}]] {
+            set gate [$block findInst u_tile_gate$tile.u_icg]
+            $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+            [$gate findITerm CLK] connect $net
+        }
     }
 }
 
@@ -117,33 +121,54 @@ foreach {sram clock} $srams {
 }
 
 # one buffer between a net and some of its loads, at their centre
+# sinks split in halves across their wider spread until a buffer drives at most eight, to keep the
+# leaf slew within the 60 ps that the typical corner allows
+proc clusters {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
+    }
+    set points [lmap iterm $iterms {list $iterm {*}[center [$iterm getBBox]]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]
+}
+
 proc delay_sinks {sinks} {
     set block [ord::get_db_block]
-    set iterms [lmap sink $sinks {
+    set by_net [dict create]
+    foreach sink $sinks {
         lassign [split $sink /] inst pin
-        [$block findInst $inst] findITerm $pin
-    }]
-    set net [[lindex $iterms 0] getNet]
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [center [$iterm getBBox]] px py
-        incr x $px
-        incr y $py
+        set iterm [[$block findInst $inst] findITerm $pin]
+        dict lappend by_net [[$iterm getNet] getName] $iterm
     }
-    set count [llength $iterms]
-    set index [incr ::delay_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clkdelay_leaf_$index]
-    set loads [odb::dbNet_create $block clknet_delay_$index]
-    $loads setSigType CLOCK
-    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-    $buffer setPlacementStatus PLACED
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $loads
+    dict for {name iterms} $by_net {
+        set net [$block findNet $name]
+        foreach group [clusters $iterms 8] {
+            set x 0
+            set y 0
+            foreach iterm $group {
+                lassign [center [$iterm getBBox]] px py
+                incr x $px
+                incr y $py
+            }
+            set count [llength $group]
+            set index [incr ::delay_buffers]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clkdelay_leaf_$index]
+            set loads [odb::dbNet_create $block clknet_delay_$index]
+            $loads setSigType CLOCK
+            $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+            $buffer setPlacementStatus PLACED
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $loads
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $loads
+        }
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $loads
 }
 set ::delay_buffers 0
 
@@ -192,8 +217,10 @@ dict for {net sinks} $leaf_sinks {
 # register tree delayed until the tiles' own trees end on the registers' mean at SS
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The tile's registers sit near the late end of its clock tree path arcs (mean 290 ps against arcs of 225
+# to 274 ps at SS in its own sign-off), so the late arc is the target.
 lassign [tile_insertion [lindex $::env(TOP_SS_LIBS) end]] early late
-set tile_tree [expr {($early + $late) / 2}]
+set tile_tree $late
 set register_root [[lindex [$port_net getITerms] 0] getInst]
 if {$register_root eq $tile_root} {
     set register_root [[lindex [$port_net getITerms] 1] getInst]

@@ -88,4 +88,18 @@ for south, north in ((spine_south, row_south), (row_south + sram_height, spine_n
     strip = odb.dbBlockage_create(block, um(row_west), um(south + 1.0), um(row_east), um(north - 1.0))
     strip.setMaxDensity(50.0)
 
+# channels between tiles are kept nearly empty by global placement, apart from a strip for the port
+# buffers along the south edge
+# Logic in a channel draws its current through the channel's few VDD straps from the spine, which
+# gave 5.4% of VDD drop in the south centre channel. Repair buffers on the long port nets may still
+# land there, since the blockages are gone before legalization.
+port_strip = 8.0
+for row, bottom, top in ((tiles[4:], port_strip, spine_south), (tiles[:4], spine_north, die_height)):
+    edges = [0.0] + [x for tile in sorted(row, key=lambda t: t.getLocation()[0])
+                     for x in (tile.getBBox().xMin() / dbu, tile.getBBox().xMax() / dbu)] + [die_width]
+    for west_edge, east_edge in zip(edges[0::2], edges[1::2]):
+        if east_edge - west_edge > 0.5:
+            channel_blockage = odb.dbBlockage_create(block, um(west_edge), um(bottom), um(east_edge), um(top))
+            channel_blockage.setMaxDensity(5.0)
+
 design.writeDb(f"{build}/3_macros.odb")

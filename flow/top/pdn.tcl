@@ -4,8 +4,10 @@ read_db $build/5_mesh.odb
 check_macros
 
 # taps
+# Rows end 1.3 um short of the tiles: with 1.0 the last row's VSS rail lay beyond the M5 straps, which
+# stop at the tiles' 1.0 um grid halo, and drew its current along M2 from the spine's far end (11.5% drop).
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 1.0 -halo_width_y 1.0
+    -halo_width_x 1.0 -halo_width_y 1.3
 
 # supplies
 add_global_connection -net VDD -inst_pattern {^(?!u_tile[0-7]$).*} -pin_pattern {^VDD$} -power
@@ -20,7 +22,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 8.0 -offset 2.0 -nets {VDD VSS}
+# M7 at half the tiles' pitch, so that each channel has two or three straps of each net from the spine
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 4.0 -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -24,9 +24,24 @@ def tracks(layer_name, low, high):
     return [c for c in coordinates if low <= c <= high]
 
 
+# M3 pins keep clear of the M2-to-M5 via stacks under pdn.tcl's M5 straps (a VDD and VSS pair 0.312 um
+# wide from 1.44 um, every 2.16 um), since a pin under a stack's M3 landing pad can't be left by the router
+strap_offset = int(1.44 * dbu)
+strap_pitch = int(2.16 * dbu)
+strap_width = int(0.312 * dbu)
+strap_clearance = int(0.08 * dbu)
+
+
+def clear_of_straps(position):
+    start = (position - strap_offset + strap_clearance) % strap_pitch
+    return start >= strap_width + 2 * strap_clearance
+
+
 def spread(names, layer_name, low, high):
     # evenly over the span, each on a track of its own
     candidates = tracks(layer_name, int(low * dbu), int(high * dbu))
+    if layer_name == "M3":
+        candidates = [c for c in candidates if clear_of_straps(c)]
     assert len(candidates) >= len(names), (layer_name, len(names), len(candidates))
     step = len(candidates) / len(names)
     return [(name, layer_name, candidates[int((i + 0.5) * step)]) for i, name in enumerate(names)]

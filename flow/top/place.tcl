@@ -4,7 +4,7 @@ read_db $build/8_scan.odb
 read_timing func
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
 
-# the lane strips beside the SRAM row were kept half empty for global placement; the detailed
+# the lane strips beside the SRAM row and the channels were kept part empty for global placement; the detailed
 # placer takes any blockage as a hard one, so they go before legalization
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {

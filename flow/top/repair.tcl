@@ -19,6 +19,14 @@ set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 80 -repair_tns 100
 repair_timing -hold -hold_margin 15 -setup_margin 5 -max_buffer_percent 25
 
+# hold from the scan inputs, which only the shift constraints time, then back to func
+unset_case_analysis [get_ports scan_in*]
+set ::env(SIGNOFF_MODE) shift
+read_sdc_strictly $::env(TOP_SDC)
+repair_timing -hold -hold_margin 15 -setup_margin 5 -max_buffer_percent 5
+set ::env(SIGNOFF_MODE) func
+read_sdc_strictly $::env(TOP_SDC)
+
 # legal placement
 detailed_placement
 optimize_mirroring

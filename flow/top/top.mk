@@ -41,7 +41,7 @@ TOP_PYTHON   = env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) -p
 TOP_TIME     = /usr/bin/time -f "%e s" -o $(TOP_BUILD)/logs/$(1).time
 
 .PHONY: top-synth top-floorplan top-global top-place top-congestion top-bumps top-check top-clean \
-	top-cts top-repair top-groute top-route top-fill top-gds
+	top-cts top-repair top-groute top-route top-eco top-fill top-gds
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/6_pdn.odb
@@ -53,6 +53,7 @@ top-cts: $(TOP_BUILD)/10_cts.odb
 top-repair: $(TOP_BUILD)/11_repair.odb
 top-groute: $(TOP_BUILD)/12_groute.odb
 top-route: $(TOP_BUILD)/13_route.odb
+top-eco: $(TOP_BUILD)/13_eco.odb
 top-fill: $(TOP_BUILD)/14_fill.odb
 top-gds: $(TOP_BUILD)/bmm.gds
 
@@ -108,7 +109,10 @@ $(TOP_BUILD)/12_groute.odb: flow/top/route_global.tcl $(TOP_TIMING) $(TOP_BUILD)
 $(TOP_BUILD)/13_route.odb: flow/top/route_detail.tcl $(TOP_BUILD)/12_groute.odb
 	$(call TOP_TIME,13_route) env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/13_route.log flow/top/route_detail.tcl
 
-$(TOP_BUILD)/14_fill.odb: flow/top/fill.tcl $(TOP_BUILD)/13_route.odb
+$(TOP_BUILD)/13_eco.odb: flow/top/eco.tcl $(TOP_TIMING) $(TOP_BUILD)/13_route.odb
+	$(call TOP_TIME,13_eco) env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/13_eco.log flow/top/eco.tcl
+
+$(TOP_BUILD)/14_fill.odb: flow/top/fill.tcl $(TOP_BUILD)/13_eco.odb
 	$(call TOP_TIME,14_fill) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/14_fill.log flow/top/fill.tcl
 
 # the kit's cell layouts and the tile's stream are read in place; the kit has no fakeram layout
@@ -145,7 +149,7 @@ flow/top/bumps.csv flow/top/bump_sources.toml &: scripts/bump_map.py $(TOP_BUILD
 	set -o pipefail; $(TOP_PYTHON) scripts/bump_map.py $(TOP_BUILD)/6_pdn.odb flow/top/bumps.csv \
 	--sources flow/top/bump_sources.toml 2>&1 | tee $(TOP_BUILD)/logs/bumps.log
 
-$(TOP_BUILD)/stub/bmm_tile.lef $(TOP_BUILD)/stub/bmm_tile_slow.lib $(TOP_BUILD)/stub/bmm_tile_fast.lib &: flow/top/tile_stub.py
+$(TOP_BUILD)/stub/bmm_tile.lef $(TOP_BUILD)/stub/bmm_tile_slow.lib $(TOP_BUILD)/stub/bmm_tile_typical.lib $(TOP_BUILD)/stub/bmm_tile_fast.lib &: flow/top/tile_stub.py
 	python3 flow/top/tile_stub.py $(TOP_BUILD)/stub
 
 # tile and top databases against the floorplan and scan targets
