@@ -1281,6 +1281,38 @@ module bmm_tb;
     rise_cycles = 40;
     power_on_again("switch on after WAIT_GOOD");
 
+    // power_good rises in cycle start, so the sequencer is in RESET from start+3 to start+18. A loss from start+6
+    // is seen in start+8, which gives ISOLATE in start+9 and OFF, with the request low, from start+10.
+    section("power: power_good lost in RESET");
+    power_off("switch off before a loss in RESET");
+    apb_write(CONTROL_REG, 1);
+    wait (power_request === 1'b1);
+    wait (power_good === 1'b1);
+    align();
+    start = cycle;
+    while (cycle < start + 14) begin
+      if (cycle == start + 6)
+        glitch = 1'b1;
+      if (cycle == start + 10)
+        glitch = 1'b0;
+      if (cycle == start + 9 && power_request !== 1'b1)
+        mismatch("power_request fell before ISOLATE after power_good was lost in RESET");
+      if (cycle == start + 10 && power_request !== 1'b0)
+        mismatch("power_request is still high after ISOLATE");
+      if (cycle == start + 4)
+        put_load(0, 1'b0);
+      put_elements(8'hFF);
+      next_cycle();
+    end
+    errors_must |= POWER_LOST;
+    repeat (4)
+      @(negedge pclk);
+    expect_register(STATUS_REG, OFF, 32'h77, "STATUS after power_good was lost in RESET");
+    wait_power(ON, 3000, "switch on after a loss in RESET");
+    model_power_on();
+    expect_register(STATUS_REG, ON, 32'h77, "STATUS after a loss in RESET, matrices must be reloaded");
+    check_errors("power_good lost in RESET");
+
     // a slow fall of power_good holds the next request back
     section("power: the request waits for a slow power_good fall");
     fall_cycles = 400;
@@ -1586,6 +1618,14 @@ module bmm_tb;
     repeat (4)
       @(negedge pclk);
     expect_register(ERROR_REG, 32'h07, '1, "ERROR before the clears");
+
+    // writes to other registers clear nothing
+    apb_write(CONTROL_REG, 32'hFFFF_FFFF);
+    apb_write(BIST_CONTROL_REG, 32'hFFFF_FFFE);
+    expect_register(ERROR_REG, 32'h07, '1, "ERROR after writes of ones to CONTROL and BIST_CONTROL");
+    expect_register(CONTROL_REG, 1, '1, "CONTROL after a write of ones");
+    expect_register(BIST_STATUS_REG, 0, 32'h2, "BIST_STATUS BUSY after a write with START 0");
+
     apb_write(ERROR_REG, 32'h1);
     apb_write(ERROR_REG, 32'h2);
     expect_register(ERROR_REG, 32'h04, '1, "ERROR read right after two clears");
