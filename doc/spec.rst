@@ -346,14 +346,16 @@ The spine holds the store, the sequencer, the staging and the clamps. Each SRAM 
 
 The 1,046 stream pins (526 inputs and 520 outputs) are on the west edge of the spine, inputs on M4 and outputs on M6, over the 67 um between 0.5 um margins. That span has 1,396 M4 and 1,047 M6 tracks. With a free track beside each pin it gives 698 input slots and 523 output slots, 1,221 in all, which leaves 3 output slots spare. North lanes are in the north half, south lanes in the south half and the command pins between them. The nearest tile's lane is outermost, so each lane leaves the bundle without crossing another. E1 and E7 sit at this end of the spine.
 
-The other 306 pins are on the south edge and enter through the gaps between the south-row tiles, alternating between M7 and M3. The store write, APB, power handshake, ``clk`` and ``rst_n`` (162 pins) use the centre channel, the scan ports of tiles 0, 1, 4 and 5 and of tiles 2, 3, 6 and 7 (64 pins each) use the two other channels, and ``scan_en``, ``test_mode`` and the top chains (16 pins) use the 10 um west margin. The centre channel's 7.6 um between the tile halos holds 118 M7 and 211 M3 tracks for 81 pins on each layer. The top routes on M1 to M7 and crosses the tiles on M7 only. M8 and M9 carry power.
+The other 306 pins are on the south edge and enter through the gaps between the south-row tiles, alternating between M7 and M3. The store write, APB, power handshake, ``clk`` and ``rst_n`` (162 pins) use the centre channel, the scan ports of tiles 0, 1, 4 and 5 and of tiles 2, 3, 6 and 7 (64 pins each) use the two other channels, and ``scan_en``, ``test_mode`` and the top chains (16 pins) use the 10 um west margin. The centre channel's 7.6 um between the tile halos holds 118 M7 and 211 M3 tracks for 81 pins on each layer. M3 pins keep 0.08 um clear of the columns of vias that join the M2 rails to the M5 straps, because the lowest rail's via pad lies 13 nm above the pin, which leaves 168 M3 tracks in the centre channel. Above an 8 um strip of port buffers along the south edge, global placement keeps every channel nearly empty (5% density), because channel logic draws its current through the channel's few VDD straps from the spine. The top routes on M1 to M7 and crosses the tiles on M7 only. M8 and M9 carry power.
 
 The top's clock tree reaches each tile's ``clk`` pin earlier than the top's own flops by the tile's insertion delay at each corner, because the tile inputs are driven from top flops only a few um away. The tile's input minimum of 60 ps covers what is left, and flat timing across the hierarchy confirms the hold margin.
+
+The tree is built in three parts. The tile clock gates (ICGx4, since an ICGx1 left 140 ps of slew on the tile pin at SS) hang on a branch of their own from the port: a BUFx12f at the spine centre, one for the west and one for the east pair of tile columns, and one BUFx8 between the gates of each column's two tiles. The register tree is built by the tool without insertion delay for the macros. Each leaf's ungated registers and the SRAM clock pins then go behind BUFx4 stages, at most eight sinks to a buffer, until they meet the mean of the gated registers, and BUFx4 stages ahead of the register tree's root delay it until the tile pins plus the late end of the tile's clock tree arcs meet the register mean at SS. The tile's registers sit near that late end (mean 290 ps against arcs of 225 to 274 ps at SS in its own sign-off).
 
 Power grid and bumps
 --------------------
 
-The top mesh is on M8 (horizontal) and M9 (vertical) with a 10 um pitch, each pitch holding a power strap and a VSS strap 5 um apart, 1.6 um wide. Power straps over the tile rows are VDD_BMM and over the spine VDD, and they stop 1 um short of the spine edges to keep the two rails apart. VSS runs everywhere. The mesh is joined to M7 straps at an 8 um pitch, which feed the tiles' M6 supply pins and the top's M5 and M6 grid. The SRAMs are fed from M5 straps over their M4 rails.
+The top mesh is on M8 (horizontal) and M9 (vertical) with a 10 um pitch, each pitch holding a power strap and a VSS strap 5 um apart, 1.6 um wide. Power straps over the tile rows are VDD_BMM and over the spine VDD, and they stop 1 um short of the spine edges to keep the two rails apart. VSS runs everywhere. The mesh is joined to M7 straps, at an 8 um pitch over the tiles, where they feed the tiles' M6 supply pins, and at 4 um over the spine and channels, where they feed the top's M5 and M6 grid. The half pitch gives each channel two or three straps of each net. The SRAMs are fed from M5 straps over their M4 rails. Rows end 1.3 um short of the tiles, so that the last rail below a tile lies within the M5 straps, which stop at the tile's 1.0 um grid halo.
 
 Bumps are on a 45 um grid with a fixed offset from the die origin, placed so that two bump rows fall inside the spine, 22.5 um either side of its centre line. The rows are at y = 6.5, 51.5, 96.5, 141.5, 186.5 and 231.5 um and the columns at x = 32.5 + 45n um (n = 0 to 7), 48 bumps in all. The bumps over the tile rows alternate between VDD_BMM and VSS (16 each). Over the spine three of four bumps are VDD, and every bump over the SRAM row is VDD, because VSS also returns through the tile rows. That gives 12 VDD and 4 VSS bumps in the spine. Each bump is modelled as points on its M9 straps under the pad, and these points are the sources of the IR analysis. The bump map is a plan and has not yet been drawn.
 

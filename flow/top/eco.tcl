@@ -42,6 +42,8 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+# the locked pass left two hold buffers on end caps, so a free pass settles what is left
+detailed_placement
 
 # wires of every net whose pins changed or whose cells moved or were resized are routed again
 set touched 0
@@ -63,8 +65,16 @@ foreach net [$block getNets] {
         incr touched
     }
 }
-puts "$touched routed nets taken up again"
+puts "$touched routed nets changed"
 global_route -end_incremental -congestion_report_file $build/reports/13_eco_congestion.rpt
+
+# The router takes up every net that has a guide, and laid new wires over the kept ones (761,729
+# violations in a trial), so every signal wire goes and the guides stay.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 check_placement -verbose
 global_connect
