@@ -61,3 +61,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,401 (logic cells)
      - 23,806
      - :doc:`top-2`
+   * - top-3
+     - 4818de2
+     - sign-off (GDS)
+     - -47.6
+     - -131
+     - -21.9 (SS), -11.6 (FF)
+     - 0
+     - 2 routing, 3 deck
+     - 2,401 (logic cells)
+     - 23,806
+     - :doc:`top-3`
