@@ -159,7 +159,8 @@ def watts(path):
                 if not pairs:
                     break
                 try:
-                    return {name: float(value) for name, value in pairs}
+                    # names come Tcl-escaped, as in u_store.g_sram\[0\]
+                    return {name.replace("\\", ""): float(value) for name, value in pairs}
                 except ValueError as error:
                     raise Unreadable(f"{path}: {error}")
     raise Unreadable(f"{path} has no instance power list")
