@@ -72,3 +72,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,401 (logic cells)
      - 23,806
      - :doc:`top-3`
+   * - top-4
+     - 8fc57e3
+     - sign-off (GDS)
+     - -51.7
+     - -653
+     - -16.8 (FF), -53.5 (shift)
+     - 0
+     - 0
+     - 2,517 (logic cells)
+     - 25,231
+     - :doc:`top-4`

@@ -2,36 +2,45 @@
 
 The bit-matrix multiply unit of a vector processor. It multiplies 64-bit elements by a stationary 64x64 bit matrix over GF(2). Eight identical tiles on a switched supply (VDD_BMM) each serve one lane. The top level holds a store of 16 matrices in four 256x64 SRAMs, the load sequencer, lane staging with output clamps, an APB register block with the power sequencer, and a March C- memory BIST. The kit is ASAP7 and the clock is 1.0 GHz at SS.
 
-<img src="runs/pictures/top-1-place.png" width="480" alt="placed top, run top-1">
+<img src="runs/pictures/top-4-place.png" width="480" alt="placed top, run top-4">
 
-The placed top of run top-1: eight tiles (blue) in two rows either side of the spine, the four SRAMs (orange) upright in facing pairs, and the lane stages coloured by pipeline stage.
+The placed top of run top-4: eight tiles (blue) in two rows either side of the spine, the four SRAMs (orange) upright in facing pairs, the lane stages coloured by pipeline stage, and the channels between the tiles kept nearly empty.
 
 ## Status
 
-The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off.
+The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS. The top is routed to GDS and its whole sign-off runs, and it fails on VSS drop, slew, setup, hold and clock checks, each listed in signoff/pending.
+
+RTL freeze is declared at commit 42edb99. Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 512 Gb/s | 512 Gb/s (bench_throughput_gbps) | bench test=workload, 2c80aab |
-| latency | at most 7 cycles | 7 cycles (bench_latency_cycles) | bench test=workload, 2c80aab |
-| tile instances | about 23,000 | 21,188 cells at synthesis, 23,611 instances placed (1,118 taps) | tile-1, 2bd9201 |
-| top own instances | about 12,000 | 8,837 cells at synthesis, 12,106 logic cells placed plus 8,200 tap and end cells | top-1, 23aa657 |
-| tile utilization | 52% | 51.9% after the scan swap, 55.4% placed | tile-1 |
-| top aspect ratio | about 1.6:1 | 373.72 x 234.86 um, 1.59:1 | top-1 |
-| placed WNS at SS, tile | within 50 ps | +147.6 ps, ideal clocks | tile-1 |
-| placed WNS at SS, top | within 50 ps | +3.7 ps, ideal clocks, on tile views from a placed tile (estimate) | top-1 |
-| scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 524 | tile-1, top-1 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI, 2c80aab |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.9% of branches | CI, signoff coverage |
-| SLVT share | at most 28% | 0% at placement (RVT tile, RVT and LVT top) | tile-1, top-1 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS bmm_tile, 27 checks passed | tile-2, 55bc870 |
-| tile routed timing | met at SS and FF | setup +88.5 ps at SS, hold +1.7 ps at FF | tile-2 |
-| tile static IR drop | 0.3% at the workload, the tile's share of 3% at 1.25 x peak | VDD 0.18%, VSS 0.14% at the workload, fed at the 19 M6 pin shapes (0.23% scaled to 1.25 x) | tile-2 |
-| tile power | about 3 mW estimated | 4.52 mW at the workload | tile-2 |
-| top timing after the clock tree | met at SS and FF | SS WNS -44.6 ps, TNS -336 ps, FF hold -8.5 ps on global-route parasitics, no overflow | top-2, 30745ee |
-| top routing, IR drop, DRC, LVS | SIGNOFF PASS | not reached: detailed routing did not finish | top-2 |
+| throughput | 512 Gb/s | 512 Gb/s (bench_throughput_gbps) | bench test=workload, af914a4 |
+| latency | at most 7 cycles | 7 cycles (bench_latency_cycles) | bench test=workload, af914a4 |
+| tile instances | about 23,000 | 21,188 cells at synthesis, 25,472 placed and routed plus 1,118 taps | tile-2, 55bc870 |
+| top own instances | about 12,000 | 8,827 cells at synthesis, 17,020 placed and routed plus 8,200 taps | top-4, 8fc57e3 |
+| all instances | about 196,000 | 178,249 logic cells over both levels (signoff all_levels_cells), 237,944 with taps | top-4 |
+| tile utilization | 52% | 52.9% at the floorplan, 55.4% placed | tile-2, make targets |
+| top aspect ratio | about 1.6:1 | 373.72 x 234.86 um, 1.59:1 | top-4 |
+| scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 525 | tile-2, top-4 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (top); 30 of 30, 20 of 20 (tile) | af914a4, tile run of e164f29 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | af914a4 |
+| gate-level bench | every run on the synthesized and final netlists | passes, from three random starts and from all ones, both levels, power-cycle and BIST runs included | top-4, tile run of e164f29 |
+| SLVT share | at most 28% | 0 of 237,944 instances | top-4, make targets |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS bmm_tile, 27 checks | tile run of e164f29 |
+| tile timing | met at SS and FF | setup +88.5 ps at SS, hold +1.7 ps at FF | tile-2 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed | top-4, e164f29 |
+| top setup at SS | met | -51.7 ps, 36 endpoints (lane 7 inputs) | top-4 |
+| top hold | met at every corner | +14.8 ps SS, -16.8 ps FF, -6.6 ps TT in func; -53.5 ps in shift (scan inputs) | top-4 |
+| port register skew | 50 ps of the mean | 64.1 ps at SS, 6 of 1,193 registers over | top-4 |
+| clock pin slew at TT | at most 60 ps | 106 ps, 49 pins over | top-4 |
+| static IR drop at the workload, top | 2.1% of each rail | VDD 2.04%, VDD_BMM 1.19%, VSS 9.40% | top-4 |
+| static IR drop at the workload, tile | 0.3% of each rail | VDD 0.18%, VSS 0.14% | tile-2 |
+| IR drop summed over the levels at 1.25 x the workload | 3% per rail | VDD 2.55%, VDD_BMM 1.71%, VSS 11.93% | top-4, make targets |
+| flat timing | met at SS and FF | see runs/top-4.rst | top-4, make flat-timing |
+| power | about 80 mW estimated | 81.8 mW at the workload (tiles 8 x 4.52 mW, SRAMs 4 x 6.35 mW with the specified 3.5 mW each added) | top-4 |
+| DRC, LVS | clean | clean at both levels (the deck on 183 of 912 windows of the top) | tile-2, top-4 |
 
-Runs and their records are in runs/index.rst.
+SRAM figures rest on the kit's typical-only SRAM model with 10% derates, and the SRAM has no layout in the kit, so its cells are empty in the top's GDS. Runs and their records are in runs/index.rst.
 
 ## Test command
 
@@ -49,25 +58,27 @@ Runs and their records are in runs/index.rst.
 | model/ | the reference model and its self-check |
 | constraints/ | SDC by level and mode, and the UPF |
 | flow/tile/, flow/top/ | the OpenROAD and Yosys stages of each level, under make |
-| scripts/ | bump map generator and floorplan check |
+| scripts/ | bump map generator, floorplan check, four-state and scan simulations, flat timing and target checks |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | specification, interface and design review |
 | runs/ | run table and records with layout pictures |
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the RTL of every unit; the testbench with its seven runs, each passing under `signoff` with the mutants check; synthesis and placement of both levels at full size with placed WNS at SS within 50 ps; the tile from placement to GDS with SIGNOFF PASS; the four-state simulation and the scan flush of every chain of both levels (`make fourstate scan-sim-tile scan-sim-top`).
+Closed: the specification, interface and review table; the RTL of every unit, frozen at 42edb99; the testbench with its seven runs and the tile's own bench, passing under `signoff` on RTL and on both netlists of both levels; both levels from synthesis to GDS at full size; the tile with SIGNOFF PASS; the whole sign-off of the top in every mode; the team's own checks: the four-state simulation, the scan flush of every chain of both levels, flat timing across the hierarchy and the target checks (`make fourstate scan-sim-tile scan-sim-top flat-timing targets`), each seen to fail once on a bad input.
 
-`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile and then the top, and runs the team's own checks. It has not yet been run end to end. The tile's stages took about an hour in run tile-2, most of it in detailed routing, and the top's detailed routing has not finished.
+`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile and then the top, and runs the team's own checks. Its stages have run one by one (runs tile-2 and top-4) but not yet as one command from a clean checkout. The tile takes about an hour, the top about 40 minutes, and each sign-off run about 20 minutes.
 
-Open:
+Open (each miss is a row of signoff/pending with its figure):
 
-- The top's detailed routing, fill, GDS and full sign-off. On global-route parasitics the top misses setup by 44.6 ps at SS (lane input registers, E1 clock-gate enables, `out_data` and `rst_n` into the pclk reset synchronizer) and hold by 8.5 ps at FF, and its registers on port paths arrive over 620 to 739 ps at SS, against 30 ps either side of the mean. The kit has no GDS of the SRAM, so its cells stay empty in the top's stream. Each item is listed in signoff/pending.
-- Flat timing across the hierarchy, the IR figures per rail summed over the levels at 1.25 times the workload, and the gate-level power-cycle and BIST runs on the top's final netlist.
-- RTL freeze is not declared.
-- The tile's hold margin at FF is +1.7 ps, set by scan links between flops of different row gates. Flat timing at the top may read it some picoseconds worse.
-- Four mutants survive. Each changes only what the tiles see while they are off (input data not forced to 0 at isolation in the sequencer and in lane staging, tile reset never asserted, tile clock left on). The tiles keep their state in RTL simulation, their outputs are clamped and a matrix must be reloaded, so no test at the ports can see these changes. Only a power-aware simulation could.
+- VSS drop at the top, 9.40% against 2.1%, along the last row below the north tiles, whose rail lies beyond the M5 straps. A 1.3 um placement halo along the spine keeps cells out of that row from run top-5 on.
+- Top setup at SS: lane 7's inputs miss by up to 51.7 ps. The global placer put the E1 input registers of lanes 3 and 7 about 320 um east, beside their tiles (`lane_data[28]` at x = 322 um), so each input crosses the die in the cycle that the 450 ps budget leaves. E1 should be held at the west end, as `flow/top/lanes.py` holds E3 at the tile pins; this has not been done.
+- Top hold: the MISR shift register at FF (-16.8 ps) and the first flop of the top scan chains in shift (-53.5 ps). The shift repair in the flow runs on placement estimates only.
+- Port register skew (64.1 ps against 50) and clock pin slew at the typical corner (106 ps against 60 on 49 pins, the leaf delay buffers).
+- Slew on 30 data pins of repair buffers on long port nets (up to 397 ps against 320 at SS).
+- The scripted ECO stage (`make top-eco`) repairs slew, setup and hold on extracted parasitics, but its reroute of every net stalled at about 1,040 violations, so it is not in the chain to GDS.
+- Flat timing finds hold into the tiles where the top's tile pins arrive late (figures in runs/top-4.rst), and port paths in flat timing count from the mean over every register, the tiles' included.
+- One mutant survives at the top (the tile clock left on while the tiles are off). The tiles keep their state in RTL simulation and their outputs are clamped, so no test at the ports can see it. Only a power-aware simulation could.
 - The locked planned cell counts (46,000 for the tile and 24,000 for the top) are twice the specification's estimates of 23,000 and 12,000 instances, which loosens the size check. It is listed in signoff/pending.
-- The tile's own sign-off drew two more surviving mutants (a load row index bit stuck at 1, and the element valid register's reset stuck inactive); the bars passed, and no better test has been written for them yet.
+- The tile's FF hold margin is +1.7 ps, set by scan links between flops of different row gates.
 - The tile and top flows repeat some code (flop swap, stream and fill scripts), which could be shared.
-- The top's sign-off configuration uses the tile's slow Liberty view as its typical view, since the tile flow writes slow and fast views only.
