@@ -10,7 +10,8 @@ design.readDb(f"{build}/6_pdn.odb")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 row = 0.27
-halo = 1.0
+# the tiles' placement halo along the spine, set in macros.py
+halo = 1.3
 
 # each tile's last input stage (E3) and output clamps stand at the spine edge beside its pins, so
 # that every tile input is driven from a top flop a few um away; they stay firm through global

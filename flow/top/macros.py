@@ -30,11 +30,12 @@ def instances_of(master_name):
     return [found[index] for index in sorted(found)]
 
 
-def place(inst, x, y, orient, halo):
+def place(inst, x, y, orient, halo, halo_y=None):
     inst.setOrient(orient)
     inst.setLocation(um(x), um(y))
     inst.setPlacementStatus("FIRM")
-    inst.setHalo(um(halo), um(halo), um(halo), um(halo), False)
+    halo_y = halo if halo_y is None else halo_y
+    inst.setHalo(um(halo), um(halo_y), um(halo), um(halo_y), False)
 
 
 die = block.getDieArea()
@@ -54,11 +55,13 @@ track = 0.048
 tile_pitch = math.floor((tile_width + channel) / track) * track
 west = math.floor(channel / track) * track
 column_x = [west + column * tile_pitch for column in range(4)]
+# The tiles' placement halo is 1.3 um along the spine: with 1.0 the last row's VSS rail lay beyond the M5
+# straps, which stop at the tiles' 1.0 um grid halo, and drew its current along M2 (9 to 11.5% VSS drop).
 for k, tile in enumerate(tiles):
     if k < 4:
-        place(tile, column_x[k], die_height - tile_height, "R0", 1.0)
+        place(tile, column_x[k], die_height - tile_height, "R0", 1.0, 1.3)
     else:
-        place(tile, column_x[k - 4], 0.0, "MX", 1.0)
+        place(tile, column_x[k - 4], 0.0, "MX", 1.0, 1.3)
     print(f"{tile.getName()} at ({tile.getLocation()[0] / dbu:.3f}, {tile.getLocation()[1] / dbu:.3f}) {tile.getOrient()}")
 
 # sram row on the spine centre line, two facing pairs with the sequencer between them

@@ -4,10 +4,8 @@ read_db $build/5_mesh.odb
 check_macros
 
 # taps
-# Rows end 1.3 um short of the tiles: with 1.0 the last row's VSS rail lay beyond the M5 straps, which
-# stop at the tiles' 1.0 um grid halo, and drew its current along M2 from the spine's far end (11.5% drop).
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 1.0 -halo_width_y 1.3
+    -halo_width_x 1.0 -halo_width_y 1.0
 
 # supplies
 add_global_connection -net VDD -inst_pattern {^(?!u_tile[0-7]$).*} -pin_pattern {^VDD$} -power
