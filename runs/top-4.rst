@@ -57,6 +57,38 @@ Own checks
 
 ``make targets`` on this run's files: SLVT 0 of 237,944 instances, tile utilization 52.91% at the floorplan, tile clock pin plus the tile's mean insertion within +25.3 to +40.3 ps of the top's register mean at SS and +17.2 to +28.0 ps at FF, each SRAM at 6.35 mW in the IR solver. IR summed over the levels at 1.25 times the workload: VDD 2.55%, VDD_BMM 1.71%, VSS 11.93% against 3%, so VSS fails.
 
+Flat timing
+-----------
+
+``make flat-timing`` on this run's final files, against run top-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - top-3
+     - top-4
+   * - hold into the tiles, func SS
+     - -21.9 (131 endpoints)
+     - +22.3
+   * - hold into the tiles, func FF
+     - -12.8 (136 endpoints)
+     - -4.9 (48 endpoints, tiles 3, 7 and 5)
+   * - hold inside the tiles, FF
+     - +1.7
+     - +1.7
+   * - setup inside the tiles, SS
+     - +88.5
+     - +88.5
+   * - setup from the inputs, func SS
+     - -49.6
+     - -49.6 (8 endpoints)
+   * - hold, shift SS / FF
+     - -21.9 / -15.1
+     - -54.3 / -38.7 (scan inputs)
+
+Balancing the register tree to the late end of the tile's arcs moved the tile registers from 45 ps after the top's register mean to 17 to 28 ps after it at FF, which leaves 48 tile inputs a few ps short. The check fails.
+
 ECO
 ---
 

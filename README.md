@@ -36,7 +36,7 @@ RTL freeze is declared at commit 42edb99. Later RTL changes need a reason from a
 | static IR drop at the workload, top | 2.1% of each rail | VDD 2.04%, VDD_BMM 1.19%, VSS 9.40% | top-4 |
 | static IR drop at the workload, tile | 0.3% of each rail | VDD 0.18%, VSS 0.14% | tile-2 |
 | IR drop summed over the levels at 1.25 x the workload | 3% per rail | VDD 2.55%, VDD_BMM 1.71%, VSS 11.93% | top-4, make targets |
-| flat timing | met at SS and FF | see runs/top-4.rst | top-4, make flat-timing |
+| flat timing | met at SS and FF | hold into the tiles +22.3 ps at SS, -4.9 ps at FF (48 endpoints); inside the tiles as their own sign-off | top-4, make flat-timing |
 | power | about 80 mW estimated | 81.8 mW at the workload (tiles 8 x 4.52 mW, SRAMs 4 x 6.35 mW with the specified 3.5 mW each added) | top-4 |
 | DRC, LVS | clean | clean at both levels (the deck on 183 of 912 windows of the top) | tile-2, top-4 |
 
@@ -77,7 +77,7 @@ Open (each miss is a row of signoff/pending with its figure):
 - Port register skew (64.1 ps against 50) and clock pin slew at the typical corner (106 ps against 60 on 49 pins, the leaf delay buffers).
 - Slew on 30 data pins of repair buffers on long port nets (up to 397 ps against 320 at SS).
 - The scripted ECO stage (`make top-eco`) repairs slew, setup and hold on extracted parasitics, but its reroute of every net stalled at about 1,040 violations, so it is not in the chain to GDS.
-- Flat timing finds hold into the tiles where the top's tile pins arrive late (figures in runs/top-4.rst), and port paths in flat timing count from the mean over every register, the tiles' included.
+- Flat timing misses hold into tiles 3, 5 and 7 by up to 4.9 ps at FF (48 endpoints), where the tile registers still sit 17 to 28 ps after the top's mean. Port paths in flat timing count from the mean over every register, the tiles' included, so they differ from the top's own sign-off.
 - One mutant survives at the top (the tile clock left on while the tiles are off). The tiles keep their state in RTL simulation and their outputs are clamped, so no test at the ports can see it. Only a power-aware simulation could.
 - The locked planned cell counts (46,000 for the tile and 24,000 for the top) are twice the specification's estimates of 23,000 and 12,000 instances, which loosens the size check. It is listed in signoff/pending.
 - The tile's FF hold margin is +1.7 ps, set by scan links between flops of different row gates.
