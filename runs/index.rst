@@ -83,3 +83,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,517 (logic cells)
      - 25,231
      - :doc:`top-4`
+   * - top-5
+     - dd7d748
+     - sign-off (GDS)
+     - -35.0
+     - -246
+     - -31.1 (FF), -51.6 (shift)
+     - 0
+     - 0
+     - 2,563 (logic cells)
+     - 25,908
+     - :doc:`top-5`

@@ -11,6 +11,12 @@ Against run top-3: the RTL holds BIST busy in a flop of its own and has no dupli
 Sign-off
 --------
 
+.. image:: pictures/top-4-place.png
+   :width: 600
+
+The placed top, with the channels between the tiles nearly empty.
+
+
 ``SIGNOFF FAIL bmm (not signed off): 24 passed; failed: routing, ir, electrical, record; open: slack, clocks``. Routing fails only because its pending row no longer matches anything. Structure, equivalence, the RTL match, crossings, LVS and DRC now pass, with bench, gatesim, coverage (99.5% of lines, 99.5% of branches), mutants (30 of 30, 19 of 20), power and levels.
 
 .. list-table::
