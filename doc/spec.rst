@@ -355,7 +355,7 @@ The tree is built in three parts. The tile clock gates (ICGx4, since an ICGx1 le
 Power grid and bumps
 --------------------
 
-The top mesh is on M8 (horizontal) and M9 (vertical) with a 10 um pitch, each pitch holding a power strap and a VSS strap 5 um apart, 1.6 um wide. Power straps over the tile rows are VDD_BMM and over the spine VDD, and they stop 1 um short of the spine edges to keep the two rails apart. VSS runs everywhere. The mesh is joined to M7 straps, at an 8 um pitch over the tiles, where they feed the tiles' M6 supply pins, and at 4 um over the spine and channels, where they feed the top's M5 and M6 grid. The half pitch gives each channel two or three straps of each net. The SRAMs are fed from M5 straps over their M4 rails. Rows end 1.3 um short of the tiles, so that the last rail below a tile lies within the M5 straps, which stop at the tile's 1.0 um grid halo.
+The top mesh is on M8 (horizontal) and M9 (vertical) with a 10 um pitch, each pitch holding a power strap and a VSS strap 5 um apart, 1.6 um wide. Power straps over the tile rows are VDD_BMM and over the spine VDD, and they stop 1 um short of the spine edges to keep the two rails apart. VSS runs everywhere. The mesh is joined to M7 straps, at an 8 um pitch over the tiles, where they feed the tiles' M6 supply pins, and at 4 um over the spine and channels, where they feed the top's M5 and M6 grid. The half pitch gives each channel two or three straps of each net. The SRAMs are fed from M5 straps over their M4 rails. The tiles have a placement halo of 1.3 um along the spine, so that no cell sits in the last row below a tile, whose outer rail lies beyond the M5 straps where they stop at the tile's 1.0 um grid halo.
 
 Bumps are on a 45 um grid with a fixed offset from the die origin, placed so that two bump rows fall inside the spine, 22.5 um either side of its centre line. The rows are at y = 6.5, 51.5, 96.5, 141.5, 186.5 and 231.5 um and the columns at x = 32.5 + 45n um (n = 0 to 7), 48 bumps in all. The bumps over the tile rows alternate between VDD_BMM and VSS (16 each). Over the spine three of four bumps are VDD, and every bump over the SRAM row is VDD, because VSS also returns through the tile rows. That gives 12 VDD and 4 VSS bumps in the spine. Each bump is modelled as points on its M9 straps under the pad, and these points are the sources of the IR analysis. The bump map is a plan and has not yet been drawn.
 
