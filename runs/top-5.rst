@@ -59,3 +59,5 @@ Own checks
 ----------
 
 ``make targets`` on this run's files: SLVT 0%, each SRAM at 6.35 mW in the IR solver. IR summed over the levels at 1.25 times the workload is VDD 2.86%, VDD_BMM 1.71% and VSS 3.12%, so VSS misses 3% by 0.12 points. The tile clock pins plus the tile's mean insertion land +12.7 to +59.7 ps from the top's register mean at SS, outside the 50 ps window at tile 5, and +3.3 to +40.2 ps at FF.
+
+``make flat-timing`` on this run's files: setup -34.5 ps at SS from lane 7's inputs (14 endpoints), inside the tiles +88.5 ps; hold into the tiles +12.7 ps at SS and -18.1 ps at FF (255 endpoints in tiles 0, 1, 4 and 5, against -4.9 ps and 48 endpoints in run top-4), inside the tiles +1.7 ps at FF, and -51.8 ps from the scan inputs in shift. The check fails.

@@ -36,7 +36,7 @@ RTL freeze is declared at commit 42edb99. Later RTL changes need a reason from a
 | static IR drop at the workload, top | 2.1% of each rail | VDD 2.29%, VDD_BMM 1.19%, VSS 2.35% | top-5 |
 | static IR drop at the workload, tile | 0.3% of each rail | VDD 0.18%, VSS 0.14% | tile-2 |
 | IR drop summed over the levels at 1.25 x the workload | 3% per rail | VDD 2.86%, VDD_BMM 1.71%, VSS 3.12% | top-5, make targets |
-| flat timing | met at SS and FF | hold into the tiles +22.3 ps at SS, -4.9 ps at FF (48 endpoints); inside the tiles as their own sign-off | top-4, make flat-timing |
+| flat timing | met at SS and FF | setup -34.5 ps at SS from lane 7's inputs; hold into the tiles +12.7 ps at SS and -18.1 ps at FF (255 endpoints, tiles 0, 1, 4 and 5; -4.9 ps in run top-4); inside the tiles as their own sign-off | top-5, make flat-timing |
 | power | about 80 mW estimated | 82.1 mW at the workload (tiles 8 x 4.52 mW, SRAMs 4 x 6.35 mW with the specified 3.5 mW each added) | top-5 |
 | DRC, LVS | clean | clean at both levels (the deck on 183 of 912 windows of the top) | tile-2, top-5 |
 
@@ -77,7 +77,7 @@ Open (each miss is a row of signoff/pending with its figure):
 - Port register skew (109.3 ps against 50) and clock pin slew at the typical corner (156 ps against 60 on 68 pins behind the leaf delay buffers). Both were better in run top-4 (64.1 ps, 106 ps), since the hand-balanced leaves follow the placement.
 - Slew on 18 data pins of repair buffers on long port nets (up to 420 ps against 320 at SS).
 - The scripted ECO stage (`make top-eco`) repairs slew, setup and hold on extracted parasitics, but its reroute of every net stalled at about 1,040 violations, so it is not in the chain to GDS.
-- Flat timing misses hold into tiles 3, 5 and 7 by up to 4.9 ps at FF (48 endpoints), where the tile registers still sit 17 to 28 ps after the top's mean. Port paths in flat timing count from the mean over every register, the tiles' included, so they differ from the top's own sign-off.
+- Flat timing misses hold into tiles 0, 1, 4 and 5 by up to 18.1 ps at FF (255 endpoints), where the tile registers sit up to 40 ps after the top's mean, and scan inputs by 51.8 ps in shift. Port paths in flat timing count from the mean over every register, the tiles' included, so they differ from the top's own sign-off.
 - One mutant survives at the top (the tile clock left on while the tiles are off). The tiles keep their state in RTL simulation and their outputs are clamped, so no test at the ports can see it. Only a power-aware simulation could.
 - The locked planned cell counts (46,000 for the tile and 24,000 for the top) are twice the specification's estimates of 23,000 and 12,000 instances, which loosens the size check. It is listed in signoff/pending.
 - The tile's FF hold margin is +1.7 ps, set by scan links between flops of different row gates.
