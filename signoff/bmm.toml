@@ -4,6 +4,10 @@ design = "design.json"
 # the top simulates eight tiles as RTL and streams their layout into its own
 patience = 3
 
+# synthesis held to 1.5 times the estimated instances
+[limits]
+size_ratio = 0.75
+
 # the tile's views; CI places the top on the stub views (-D tile_views=build/bmm/stub)
 [vars]
 tile_views = "build/bmm_tile"

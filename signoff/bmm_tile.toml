@@ -1,6 +1,10 @@
 include = "signoff/bmm_tile.limits.toml"
 design = "designs/bmm_tile.json"
 
+# synthesis held to 1.5 times the estimated instances
+[limits]
+size_ratio = 0.75
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
