@@ -1,9 +1,9 @@
 Likasi-BMM integration notes
 ============================
 
-The block ``bmm`` is delivered as a hard macro for the chip's floorplan. It contains eight hardened tiles (``bmm_tile``, instances ``u_tile0`` to ``u_tile7``) on the switched supply VDD_BMM, and the always-on top with the matrix store, the load sequencer, the lane staging and clamps, and the APB registers with the power sequencer and the memory BIST. The function, the registers and the behaviour at the ports are given in the Likasi-BMM specification and the Likasi-BMM interface. These notes give what the chip needs in order to place, connect, clock, power and test the block.
+The block ``bmm`` is delivered as a hard macro for the chip's floorplan. It contains eight hardened tiles (``bmm_tile``, instances ``u_tile0`` to ``u_tile7``) on the switched supply VDD_BMM, and the always-on top with the matrix store, the load sequencer, the lane staging and clamps, and the APB registers with the power sequencer and the memory BIST. The function, the registers and the behaviour at the ports are given in the Likasi-BMM specification and the Likasi-BMM interface.
 
-The figures below come from run top-5 of the top (flow at commit dd7d748, sign-off at commit 0eeda50) and run tile-2 of the tile (flow at commit 55bc870). The tile has SIGNOFF PASS. The top is not signed off: its sign-off ends SIGNOFF OPEN with IR drop, slack, clock and slew misses, each listed with its figure in the sign-off pending list. Timing figures at the top's ports are therefore not yet final, and the clock and IR tables will be refreshed after closure.
+The figures below come from run top-5 of the top (flow at commit dd7d748, sign-off at commit 0eeda50) and run tile-2 of the tile (flow at commit 55bc870). The tile has SIGNOFF PASS. The top is not signed off. Its sign-off ends SIGNOFF OPEN, with misses in IR drop, slack, clocks and slew that are each listed with their figure in the sign-off pending list. Timing figures at the top's ports are therefore not yet final, and the clock and IR tables will be refreshed after closure.
 
 Outline and pins
 ----------------
@@ -126,7 +126,7 @@ Clocks
 
 ``clk`` runs at 1.0 GHz in operation and at 100 MHz in scan shift. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. Setup uncertainty is 30 ps and hold uncertainty 10 ps. The block contains its own clock trees, and the top gates each tile's clock.
 
-The port budgets count from the mean clock arrival at the block's own registers. The chip's clock tree must therefore be balanced to those registers, which lie the insertion delay below the ``clk`` and ``pclk`` pins. In sign-off the clock ports are driven by a BUFx2_ASAP7_75t_R. The Liberty views are written without that driver, so their clock tree path arcs start from an ideal edge at the pin and read lower (the tile's mean insertion at SS is 289.9 ps with the driver and 245.0 ps without it).
+The port budgets count from the mean clock arrival at the block's own registers. The chip's clock tree must therefore be balanced to those registers, which the clock reaches one insertion delay after the ``clk`` and ``pclk`` pins. In sign-off the clock ports are driven by a BUFx2_ASAP7_75t_R. The Liberty views are written without that driver, so their clock tree path arcs start from an ideal edge at the pin and read lower (the tile's mean insertion at SS is 289.9 ps with the driver and 245.0 ps without it).
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ The port budgets count from the mean clock arrival at the block's own registers.
    * - Clock
      - Corner
      - Mean insertion at the registers (ps)
-     - Port registers from the mean, worst (ps)
+     - Worst port register from the mean (ps)
      - Limit (ps)
      - Clock tree path arcs in the views (ps)
    * - ``clk``
@@ -178,19 +178,19 @@ The port budgets count from the mean clock arrival at the block's own registers.
      - 289.9
      - 21.8
      - 50
-     - as in the tile's views
+     - 224.6 to 274.3
    * - tile ``clk``
      - TT
      - 201.1
      - 16.4
      - 50
-     -
+     - 159.5 to 195.5
    * - tile ``clk``
      - FF
      - 151.3
      - 13.3
      - 50
-     -
+     - 122.1 to 151.7
 
 The top's rows are from the sign-off of run top-5 and from ``make views`` on its database. The tile's rows are from the sign-off of run tile-2's database. The top's clock skew in sign-off is 203.4 ps, and its clock pin slew at TT reaches 156.4 ps against a limit of 60 ps. In the tile these are 32.1 ps and 40.9 ps. The worst port register at the top is lane 3's stage A valid register (``u_staging.stage_a_valid[3]_reg``).
 
@@ -403,7 +403,7 @@ The budget is the part of the cycle used outside the block. It is counted from t
      - static
      - held by case analysis in each mode
 
-In run top-5 the block does not yet meet every budget. Lane 7's inputs miss setup at SS by up to 35.0 ps, and the scan inputs miss hold in shift by up to 51.6 ps. The outputs meet their budgets at every corner, with at least 31.2 ps of setup and 61.9 ps of hold slack.
+In run top-5 the block does not yet meet every budget. Lane 7's inputs miss setup at SS by up to 35.0 ps, and the scan inputs miss hold in shift by up to 51.6 ps. The outputs meet their budgets at every corner, with at least 31.2 ps of setup and 61.7 ps of hold slack.
 
 Estimates and placeholders
 --------------------------
@@ -427,7 +427,7 @@ Hand-off views
    * - bmm.lef, bmm_tile.lef
      - abstract with the outline, the pins and every used layer blocked over the whole outline
    * - bmm.v, bmm_tile.v
-     - netlist without fill and tap cells; the top's instantiates ``bmm_tile`` and ``fakeram_256x64``
+     - netlist without fill and tap cells. The top's instantiates ``bmm_tile`` and ``fakeram_256x64``.
    * - bmm_slow.lib, bmm_typical.lib, bmm_fast.lib and the tile's
      - timing model of the routed block at SS, TT and FF in the functional mode
    * - bmm_slow.spef, bmm_typical.spef, bmm_fast.spef and the tile's
@@ -437,6 +437,6 @@ Hand-off views
    * - bmm.upf
      - power intent of the top
 
-Each Liberty view is written in an OpenROAD session with that corner alone, because with several corners loaded the fast view takes the slow corner's clock to output. It is timed from the level's constraints without their ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The tile's views written this way equal those that the tile flow wrote for the top's sign-off.
+Each Liberty view is written in an OpenROAD session with that corner alone, because with several corners loaded the fast view takes the slow corner's clock to output. It is timed from the level's constraints without their ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The tile's Liberty views and LEF written this way equal those that the tile flow wrote for the top's sign-off.
 
-The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics. The SDC views are in ps and fF and name library cells by the views' library names (``bmm_tile_slow``, ``bmm_tile_fast``). Their reference registers were chosen with the slow and fast corners loaded, as the flow reads its constraints, and sign-off chooses its own at each corner. The tile has the functional and shift modes only, and it is one power domain, so the UPF is the top's alone.
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics. The SDC views are in ps and fF, and the top's name the tile's library cell by the views' library names (``bmm_tile_slow``, ``bmm_tile_fast``). Their reference registers were chosen with the slow and fast corners loaded, as the flow reads its constraints, and sign-off chooses its own at each corner. The tile has the functional and shift modes only, and it is one power domain, so the UPF is the top's alone.
