@@ -8,7 +8,7 @@ VIEWS_TILE_GDS ?= $(TILE_BUILD)/bmm_tile.gds
 VIEWS_TOP_DB   ?= $(TOP_BUILD)/14_fill.odb
 VIEWS_TOP_GDS  ?= $(TOP_BUILD)/bmm.gds
 
-# Inputs are named by their absolute paths, so that make takes them as plain files: a missing one
+# Inputs are named by their absolute paths, so that make takes them as plain files. A missing one then
 # stops the build instead of starting the flow stages that made it.
 views_input = $(abspath $(1))
 
@@ -42,7 +42,6 @@ VIEWS_OPENROAD = openroad -no_init -exit -threads $(VIEWS_THREADS)
 .PHONY: views views-tile views-top
 
 views: views-tile views-top
-	@$(call views_written,$(VIEWS_TILE_FILES) $(VIEWS_TOP_FILES))
 	@stat -c '%10s  %n' $(VIEWS_TILE_FILES) $(VIEWS_TOP_FILES)
 
 views-tile: $(VIEWS_TILE_FILES)
