@@ -440,3 +440,5 @@ Hand-off views
 Each Liberty view is written in an OpenROAD session with that corner alone, because with several corners loaded the fast view takes the slow corner's clock to output. It is timed from the level's constraints without their ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The tile's Liberty views and LEF written this way equal those that the tile flow wrote for the top's sign-off.
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics. The SDC views are in ps and fF, and the top's name the tile's library cell by the views' library names (``bmm_tile_slow``, ``bmm_tile_fast``). Their reference registers were chosen with the slow and fast corners loaded, as the flow reads its constraints, and sign-off chooses its own at each corner. The tile has the functional and shift modes only, and it is one power domain, so the UPF is the top's alone.
+
+Read back on the database of run top-5 with its SPEF at SS, the functional and tiles-off SDC views give the setup and hold slack of that run's sign-off within 0.6 ps. The shift view does not, because OpenSTA passes no rising edge through a clock gate whose SE is held at 1 and so leaves the gated registers untimed in shift. Sign-off times them, and its shift hold miss of 51.6 ps at the scan inputs does not appear in such a session.
