@@ -18,7 +18,7 @@ The figures below are the state before the change to the top's grid that is in p
      - Drop (%)
      - Drop (mV)
      - Limit (%)
-     - Worst point (um)
+     - Worst point (um), or the sum
      - Run
    * - VDD
      - top
@@ -60,21 +60,21 @@ The figures below are the state before the change to the top's grid that is in p
      - 2.86
      - 20.0
      - 3
-     - top alone, since the tiles have no VDD
+     - the top's, since the tiles draw nothing from VDD, 2.291 x 1.25
      - top-5
    * - VDD_BMM
      - top and tile, at 1.25 x the workload
      - 1.71
      - 12.0
      - 3
-     - (1.189 + 0.181) x 1.25
+     - the top's and the tile's, (1.189 + 0.181) x 1.25
      - top-5, tile-2
    * - VSS
      - top and tile, at 1.25 x the workload
      - 3.12 (misses)
      - 21.8
      - 3
-     - (2.353 + 0.143) x 1.25
+     - the top's and the tile's, (2.353 + 0.143) x 1.25
      - top-5, tile-2
 
 VDD is worst at the port buffers in the strip along the south edge of the centre channel, which draw their current through the channel's few VDD straps from the spine. VSS is worst beside SRAM 2 at the middle of the spine, where every bump over the SRAM row is VDD. The tile's worst points lie in its lowest rows, along the south edge that carries its pins. The sums add each level's worst drop wherever it lies, so they bound the drop at any one point. VSS misses the sum by 0.12 points and the top's share by 0.25 points, and VDD misses the top's share by 0.19 points. Each miss is listed in the sign-off pending list.
@@ -82,7 +82,7 @@ VDD is worst at the port buffers in the strip along the south edge of the centre
 Power in the analysis
 ---------------------
 
-The drop is computed at the power of the workload run of the testbench (``test=workload``, 1,372 to 3,381 ns): all lanes streaming random elements against a random half-dense matrix while the store is written. The analysis is static at the typical corner, with the bumps modelled as ideal sources at points on the M9 straps under each pad (54 points for VDD, 24 for VDD_BMM and 42 for VSS). The tile is analysed alone with its M6 pins as ideal sources, and each tile counts at the top with its own run's 4.52 mW. Glitch power is not counted, because the activity comes from a run without cell delays.
+The drop is computed at the power of the workload run of the testbench (``test=workload``, 1,372 to 3,381 ns), in which all lanes stream random elements against a random half-dense matrix while the store is written. The analysis is static at the typical corner, with the bumps modelled as ideal sources at points on the M9 straps under each pad (54 points for VDD, 24 for VDD_BMM and 42 for VSS). The tile is analysed alone with its M6 pins as ideal sources, and each tile counts at the top with its own run's 4.52 mW. Glitch power is not counted, because the activity comes from a run without cell delays.
 
 .. list-table::
    :header-rows: 1
