@@ -27,6 +27,7 @@ limits-check:
 -include flow/top/top.mk
 -include flow/checks.mk
 -include flow/flat.mk
+-include flow/exit.mk
 
 # bench, its mutants, and the tile tested where it stands
 bench-check:
