@@ -1,7 +1,7 @@
 EXIT_BUILD      ?= build/exit
 EXIT_TOP_DIR    ?= build/bmm
 EXIT_TILE_DIR   ?= build/bmm_tile
-EXIT_LEVELS     ?= final,synth,rtl
+EXIT_LEVELS     ?= rtl,synth,final
 EXIT_STUCK_SRAM ?= 2
 EXIT_JOBS       ?= 2
 

@@ -32,7 +32,7 @@ def run(command, log, timeout):
     return result.returncode
 
 
-# netlist copies without physical cells; the tile's sequential cells get models that can lose their state
+# netlist copies without physical cells, with the tile's sequential cells renamed to models that can lose state
 def copy_netlist(source, target, tile_cells=()):
     if not os.path.isfile(source):
         raise ExitError(f"missing netlist {source}")
@@ -60,19 +60,23 @@ def used_cells(path):
         return {match.group(1) for match in INSTANCE.finditer(file.read())} - KEYWORDS
 
 
-# netlist copies and cell models; the Liberty files are read once for every level
-def prepare(levels, top_dir, tile_dir, out):
-    netlists = {"synth": ("synth.v", "synth.v"), "final": ("14_fill.v", "13_fill.v")}
+BENCH = ["tb/bmm_exit_tb.sv", "tb/bmm_regulator.sv", "tb/models/fakeram_256x64.v"]
+NETLISTS = {"synth": ("synth.v", "synth.v"), "final": ("14_fill.v", "13_fill.v")}
+
+
+def rtl_plan():
     with open("design.json") as file:
         rtl = json.load(file)["files"]
-    bench = ["tb/bmm_exit_tb.sv", "tb/bmm_regulator.sv", "tb/models/fakeram_256x64.v"]
+    return [], BENCH + ["tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/AND2x2_ASAP7_75t_R.v"] + rtl
+
+
+# netlist copies and cell models, with one read of the Liberty files for both netlists
+def prepare(levels, top_dir, tile_dir, out):
+    netlists = NETLISTS
     plans = {}
     errors = {}
     for level in levels:
         os.makedirs(f"{out}/{level}", exist_ok=True)
-        if level == "rtl":
-            plans[level] = ([], bench + ["tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/AND2x2_ASAP7_75t_R.v"] + rtl)
-            continue
         try:
             top_cells = used_cells(os.path.join(top_dir, netlists[level][0]))
             tile_cells = used_cells(os.path.join(tile_dir, netlists[level][1]))
@@ -85,9 +89,8 @@ def prepare(levels, top_dir, tile_dir, out):
         plans[level] = (top_cells, tile_cells)
 
     names = set()
-    for level, plan in plans.items():
-        if level != "rtl":
-            names |= {name for name in plan[0] | plan[1] if not PHYSICAL_NAMES.match(name)}
+    for plan in plans.values():
+        names |= {name for name in plan[0] | plan[1] if not PHYSICAL_NAMES.match(name)}
     names -= {"bmm_tile", "fakeram_256x64"}
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     cells = scan_sim.read_liberty(names, platform) if names else {}
@@ -95,7 +98,7 @@ def prepare(levels, top_dir, tile_dir, out):
     if missing:
         raise ExitError(f"no Liberty model for {sorted(missing)}")
 
-    for level in [level for level in plans if level != "rtl"]:
+    for level in list(plans):
         top_cells, tile_cells = plans[level]
         directory = f"{out}/{level}"
         tile_sequential = {name for name in tile_cells if name in cells and not cells[name].combinational()}
@@ -107,7 +110,7 @@ def prepare(levels, top_dir, tile_dir, out):
                 file.write(cells[name].verilog())
             for name in sorted(tile_sequential):
                 file.write(tile_model(cells[name]))
-        plans[level] = (["-DEXIT_NETLIST"], bench + [f"{directory}/cells.v", f"{directory}/bmm_tile.v",
+        plans[level] = (["-DEXIT_NETLIST"], BENCH + [f"{directory}/cells.v", f"{directory}/bmm_tile.v",
                                                      f"{directory}/bmm.v"])
     return plans, errors
 
@@ -185,21 +188,33 @@ def main():
     parser.add_argument("--top-dir", default="build/bmm")
     parser.add_argument("--tile-dir", default="build/bmm_tile")
     parser.add_argument("--out", default="build/exit")
-    parser.add_argument("--levels", default="final,synth,rtl")
+    parser.add_argument("--levels", default="rtl,synth,final")
     parser.add_argument("--stuck-sram", type=int, default=2)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--plusargs", nargs="*", default=[])
     arguments = parser.parse_args()
 
-    os.makedirs(arguments.out, exist_ok=True)
     levels = arguments.levels.split(",")
-    start = time.time()
-    plans, errors = prepare(levels, arguments.top_dir, arguments.tile_dir, arguments.out)
-    print(f"netlists and cell models prepared in {time.time() - start:.0f} s", flush=True)
+    if not levels or set(levels) - {"rtl", "synth", "final"}:
+        parser.error(f"unknown level in {arguments.levels}")
+    os.makedirs(f"{arguments.out}/rtl", exist_ok=True)
+
+    # the RTL runs while the netlists are prepared
+    futures = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(lambda level: level_runs(level, plans.get(level), errors.get(level), arguments),
-                                levels))
+        if "rtl" in levels:
+            futures["rtl"] = pool.submit(level_runs, "rtl", rtl_plan(), None, arguments)
+        netlist_levels = [level for level in levels if level != "rtl"]
+        start = time.time()
+        try:
+            plans, errors = prepare(netlist_levels, arguments.top_dir, arguments.tile_dir, arguments.out)
+        except (ExitError, scan_sim.CheckError, OSError) as error:
+            plans, errors = {}, {level: str(error) for level in netlist_levels}
+        print(f"netlists and cell models prepared in {time.time() - start:.0f} s", flush=True)
+        for level in sorted(netlist_levels, key=lambda level: level != "final"):
+            futures[level] = pool.submit(level_runs, level, plans.get(level), errors.get(level), arguments)
+        results = [futures[level].result() for level in levels]
 
     rows = [row for result in results for row in result]
     lines = [f"{level:6} {name:11} {verdict:5} {seconds:6.0f} s  {detail}" for level, name, verdict, seconds, detail

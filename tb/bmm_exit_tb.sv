@@ -134,10 +134,10 @@ module bmm_exit_tb;
   assign tile_inputs[6] = `TILE_INPUTS(6);
   assign tile_inputs[7] = `TILE_INPUTS(7);
 
-  // VDD_BMM off: tile outputs and state unknown
-  // The tiles count as unpowered from time 0 and from every fall of power_good until their first clock edge in
-  // reset after power_good has risen again. Their outputs are forced to X for that time, and their registers are
-  // loaded with X when the supply goes, so that only the clamps and the input hold can keep the top known.
+  // tiles without VDD_BMM
+  // the tiles count as unpowered from time 0 and from each fall of power_good until their first clock edge in
+  // reset after it rises again. Their outputs are forced to X for that time and their registers loaded with X,
+  // so only the clamps and the input hold can keep the top known.
   logic checking = 1'b0;
   logic tiles_unpowered = 1'b0;
   int   power_cycles = 0;
@@ -209,8 +209,8 @@ module bmm_exit_tb;
   end
 
 `ifndef EXIT_NETLIST
-  // RTL registers of the tiles; in the netlists every flop and clock gate latch inside a tile takes X from its
-  // own model
+  // registers of the RTL tiles, since in the netlists each flop and clock gate latch of a tile has a model that
+  // takes X
 `define TILE_CORRUPT(k) \
       dut.u_tile``k``.u_array.element_valid = 1'bx; \
       dut.u_tile``k``.u_array.element_data = {64{1'bx}}; \
@@ -258,7 +258,7 @@ module bmm_exit_tb;
         if (tile_inputs[k] !== '0)
           fail($sformatf("tile %0d inputs are not held low with the supply down: %h", k, tile_inputs[k]));
 
-  // every top output known, with two exceptions for flops without reset. out_data is checked from each lane's
+  // every top output known, except where a flop without reset drives it. out_data is checked from each lane's
   // first result on. Every chain ends in such a flop, so the tiles' scan_out bits are checked while the tiles are
   // unpowered, when the clamps alone hold them, and the top's chain outputs from their first known value on.
   logic [7:0] lane_seen = '0;
@@ -323,7 +323,8 @@ module bmm_exit_tb;
     return result;
   endfunction
 
-  // one cycle of the model on the inputs driven in it; the bench sends elements only where the outcome is fixed
+  // one cycle of the model, on the inputs driven in it
+  // elements and loads are sent only where their outcome is fixed, so the model has no open cases
   task automatic model_cycle();
     longint now;
     int     index;
