@@ -29,6 +29,9 @@ def run(command, log, timeout):
             result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, timeout=timeout)
         except subprocess.TimeoutExpired:
             return None
+        except OSError as error:
+            file.write(f"{command[0]}: {error}\n")
+            return 127
     return result.returncode
 
 

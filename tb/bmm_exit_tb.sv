@@ -573,16 +573,22 @@ module bmm_exit_tb;
     expect_register(CONTROL_REG, 1, '1, "CONTROL reset value");
   endtask
 
-  // run: power cycle
+  // run: power cycle, with one matrix in each SRAM
+  localparam int CASE_MATRIX = 5;
+  localparam int OFF_MATRIX = 10;
+  localparam int RESET_MATRIX = 15;
+
   task automatic run_power();
     logic [31:0] value;
     int          cycles_before;
 
     idle_until_power(ON, 3000, "power-up after reset");
     power_on = 1'b1;
-    fill_matrix(1, 1'b1);
-    load_matrix(1, 1'b0);
+    fill_matrix(0, 1'b0);
+    fill_matrix(CASE_MATRIX, 1'b1);
+    load_matrix(0, 1'b0);
     stream(16);
+    load_matrix(CASE_MATRIX, 1'b0);
     send_cases(1'b0);
     idle(LATENCY + 2);
     check_errors("streaming before the power cycle");
@@ -597,7 +603,7 @@ module bmm_exit_tb;
     next_cycle();
     put_load(0, 1'b0);
     next_cycle();
-    fill_matrix(2, 1'b0);
+    fill_matrix(OFF_MATRIX, 1'b0);
     wait (power_good === 1'b0);
     idle(20);
     if (!tiles_unpowered)
@@ -614,8 +620,8 @@ module bmm_exit_tb;
     idle(4);
     rst_n = 1'b1;
     put_elements();
-    put_load(2, 1'b0);
-    put_store(2, 7, random64());
+    put_load(OFF_MATRIX, 1'b0);
+    put_store(OFF_MATRIX, 7, random64());
     next_cycle();
     errors_must = ELEM_DROPPED | LOAD_REFUSED;
     idle(LATENCY + 2);
@@ -642,10 +648,10 @@ module bmm_exit_tb;
     // reload and stream again
     $display("power: reload and stream, cycle %0d", cycle);
     stream(1);
-    load_matrix(1, 1'b1);
+    load_matrix(CASE_MATRIX, 1'b1);
     stream(16);
     send_cases(1'b1);
-    load_matrix(2, 1'b0);
+    load_matrix(OFF_MATRIX, 1'b0);
     stream(16);
     idle(LATENCY + 2);
     errors_must = ELEM_DROPPED;
@@ -656,7 +662,7 @@ module bmm_exit_tb;
     for (int r = 0; r < 64; r++) begin
       if (r % 8 == 0)
         put_elements();
-      put_store(3, r, random64());
+      put_store(RESET_MATRIX, r, random64());
       next_cycle();
     end
     stream(8);
@@ -667,8 +673,8 @@ module bmm_exit_tb;
     end
     rst_n = 1'b1;
     put_elements();
-    put_load(3, 1'b0);
-    put_store(3, 33, random64());
+    put_load(RESET_MATRIX, 1'b0);
+    put_store(RESET_MATRIX, 33, random64());
     next_cycle();
     idle(LATENCY + 2);
     errors_must = ELEM_DROPPED | LOAD_REFUSED;
@@ -678,7 +684,7 @@ module bmm_exit_tb;
     power_on = 1'b1;
     if (power_cycles != cycles_before + 1)
       fail("a core reset while streaming did not take the tiles through a power cycle");
-    load_matrix(3, 1'b1);
+    load_matrix(RESET_MATRIX, 1'b1);
     stream(16);
     idle(LATENCY + 2);
     check_errors("reload after a core reset");
