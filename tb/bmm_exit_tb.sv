@@ -190,7 +190,9 @@ module bmm_exit_tb;
     tiles_unpowered = 1'b0;
   endtask
 
+  // the first loss is taken after time 0, once the processes that load X are waiting for it
   initial begin
+    #0.01;
     tiles_down();
     forever begin
       wait (power_good === 1'b1);
