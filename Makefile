@@ -28,6 +28,7 @@ limits-check:
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/views.mk
+-include flow/exit.mk
 
 # bench, its mutants, and the tile tested where it stands
 bench-check:
@@ -51,6 +52,7 @@ signoff:
 	signoff run signoff/bmm_tile.toml --out $(BUILD)/signoff/bmm_tile || status=1; \
 	signoff run signoff/bmm.toml --out $(BUILD)/signoff/bmm || status=1; \
 	$(MAKE) fourstate || status=1; \
+	$(MAKE) exit-tests || status=1; \
 	$(MAKE) scan-sim-tile scan-sim-top SCAN_TILE_DB=build/bmm_tile/13_fill.odb SCAN_TOP_DB=build/bmm/14_fill.odb || status=1; \
 	$(MAKE) top-check TOP_CHECK_TILE=build/bmm_tile/13_fill.odb || status=1; \
 	$(MAKE) flat-timing || status=1; \
