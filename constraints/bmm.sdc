@@ -79,7 +79,9 @@ set_input_delay {*}$clk_outside -max 550 $store_inputs
 set_input_delay {*}$clk_outside -min 0 $store_inputs
 
 # core reset, deasserted by the chip's reset controller on clk
-set_input_delay {*}$clk_outside -max 450 [get_ports rst_n]
+# The reset reaches every lane stage across the die from the south centre channel, so the reset
+# controller must drive it from a register beside the pin, within 350 ps of the clock.
+set_input_delay {*}$clk_outside -max 350 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 
 # apb and its reset on pclk

@@ -197,7 +197,7 @@ The top's rows are from the sign-off of run top-5 and from ``make views`` on its
 Resets
 ------
 
-``rst_n`` resets the ``clk`` logic and ``presetn`` the APB registers. Both are active low and synchronous, and each is used directly in its own clock domain without an internal synchronizer. The chip's reset controller must drive each from a register on its own clock, asserted and deasserted synchronously, because both edges are timed as inputs with the budgets of the port table (450 ps for ``rst_n``, 4 ns for ``presetn``). Each reset is also synchronized into the other clock, where it is used only by the register handshakes.
+``rst_n`` resets the ``clk`` logic and ``presetn`` the APB registers. Both are active low and synchronous, and each is used directly in its own clock domain without an internal synchronizer. The chip's reset controller must drive each from a register on its own clock, asserted and deasserted synchronously, because both edges are timed as inputs with the budgets of the port table (350 ps for ``rst_n``, 4 ns for ``presetn``). Each reset is also synchronized into the other clock, where it is used only by the register handshakes.
 
 Either reset can be applied alone, with the outcomes given in the Likasi-BMM interface, section Resets. Every port accepts a transfer in the first cycle after its own reset ends, and a transfer presented during its reset is ignored without a flag. A core reset takes the power sequencer through ISOLATE to OFF. Because CONTROL resets to 1, the sequencer then requests VDD_BMM again by itself after at least 128 cycles in OFF, and the matrices must be loaded again once the tiles are ON. The stored matrices are kept while VDD stays up. The tiles' own reset comes from the sequencer and is not a chip signal.
 
@@ -368,7 +368,7 @@ The budget is the part of the cycle used outside the block. It is counted from t
      - all
    * - ``rst_n``
      - ``clk``
-     - input 450 ps / 0
+     - input 350 ps / 0
      - all
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``presetn``
      - ``pclk``

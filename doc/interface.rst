@@ -28,7 +28,7 @@ The budget is the part of the cycle used outside the block, given to the tools a
      - in
      - 1
      - clk
-     - 450 ps
+     - 350 ps
      - core reset, active low, synchronous
    * - ``in_valid``
      - in

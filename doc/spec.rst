@@ -139,7 +139,7 @@ The START write sets a busy flag in pclk at once and hides DONE. A START taken w
 
 An ERROR write ORs its 1 bits into a pending mask in pclk. When the handshake is idle the mask moves to an in-flight mask, which clk reads as data when the command arrives. The clk side clears those flags in that cycle, and a flag raised in the same cycle is kept. Pending and in-flight bits read 0. Clears written back to back are collected in the mask and none is lost.
 
-``rst_n`` and ``presetn`` are active low and synchronous. The chip's reset controller deasserts each synchronously to its own clock, and they are timed as inputs (450 ps for ``rst_n``, 4 ns for ``presetn``) and used directly without an internal synchronizer. Every port therefore accepts a transfer in the first cycle after its reset ends. Transfers presented while the logic behind a port is in reset are ignored and not flagged.
+``rst_n`` and ``presetn`` are active low and synchronous. The chip's reset controller deasserts each synchronously to its own clock, and they are timed as inputs (350 ps for ``rst_n``, 4 ns for ``presetn``) and used directly without an internal synchronizer. Every port therefore accepts a transfer in the first cycle after its reset ends. Transfers presented while the logic behind a port is in reset are ignored and not flagged.
 
 A core reset alone (``rst_n`` low, ``presetn`` high) does the following:
 
@@ -340,17 +340,22 @@ The 8 x 8 um keep-out for the chip's process and thermal monitor is centred a th
 
 All 221 tile signal pins (148 inputs, 73 outputs) are on the south edge on M5, each with a free track on either side and clear of the M5 supply straps. ``elem_data[b]``, ``load_data[b]`` and ``result_data[b]`` sit together, 0.192 um apart, at (b + 0.5)/64 of the width, because column b's tree and result flop are above them. That gives a slot of 1.30 um (27 M5 tracks) for each bit. The control and scan pins sit in the gaps between bit slots, with ``clk`` at the middle, ``scan_in[c]`` at gap 8c+2 and ``scan_out[c]`` at gap 8c+6.
 
-The top is 380 x 238 um, a ratio of 1.60. Its width is 10 um on the west, four 85 um tile slots and three 10 um channels (10 + 340 + 30). Its height is two tile slots and the 68 um spine (170 + 68). The die is sized from the slots, so the outline and the bump grid stay fixed if the tiles come out smaller. Width that a tile saves is left at the east edge, and height goes to the spine. Tiles 0 to 3 form the north row from west to east, placed R0 at the north edge, and tiles 4 to 7 the south row, placed MX at the south edge, so every tile's pins face the spine. Tile origins are on the M5 track grid so that the mirrored copies keep their pins on track.
+The top is 373.72 x 234.86 um, a ratio of 1.59. Its width is a 9.98 um margin on the west, four 83.43 um tiles and three 9.98 um channels (9.98 + 333.72 + 29.93, with 0.08 um left at the east edge), so the tiles stand at a 93.41 um pitch. Its height is two tile rows and the 68 um spine (166.86 + 68). The outline was fixed at RTL freeze from the tile as built. Tiles 0 to 3 form the north row from west to east, placed R0 at the north edge, and tiles 4 to 7 the south row, placed MX at the south edge, so every tile's pins face the spine. Tile origins are on the M5 track grid so that the mirrored copies keep their pins on track.
 
 The spine holds the store, the sequencer, the staging and the clamps. Each SRAM (16.72 x 42 um) has all its signal pins on one 42 um edge on M4, so it stands upright, and the four stand in one row on the spine's centre line. S0 and S1 face each other across a 10 um gap (MY and R0), and so do S2 and S3. Each gap holds its pair's write, read select and hold buffers, and the sequencer and broadcast register sit in the 13 um between the pairs. The row is 4 x 16.72 + 2 x 10 + 13 = 99.9 um long and is centred on the tile columns. The spine height is the SRAM's 42 um plus a 13 um strip above and below it (42 + 2 x 13 = 68 um). Each strip carries the two eastern lanes of its row past the SRAM row, 260 signals against 270 M4 and 203 M6 tracks. M6 over the macros adds 656 tracks, so the lanes of both rows use about a third of the horizontal M4 and M6 tracks there. The strips are held to 50% placement density. Lane stages, clamps and output stages sit in the spine along each tile's pin edge, and each tile input is driven from a top flop a few um away.
 
-The 1,046 stream pins (526 inputs and 520 outputs) are on the west edge of the spine, inputs on M4 and outputs on M6, over the 67 um between 0.5 um margins. That span has 1,396 M4 and 1,047 M6 tracks. With a free track beside each pin it gives 698 input slots and 523 output slots, 1,221 in all, which leaves 3 output slots spare. North lanes are in the north half, south lanes in the south half and the command pins between them. The nearest tile's lane is outermost, so each lane leaves the bundle without crossing another. E1 and E7 sit at this end of the spine.
+The 1,046 stream pins (526 inputs and 520 outputs) are on the west edge of the spine, inputs on M4 and outputs on M6, over the 67 um between 0.5 um margins. That span has 1,396 M4 and 1,047 M6 tracks. With a free track beside each pin it gives 698 input slots and 523 output slots, 1,221 in all, which leaves 3 output slots spare. North lanes are in the north half, south lanes in the south half and the command pins between them. The nearest tile's lane is outermost, so each lane leaves the bundle without crossing another. The E1 data flops, the command's matrix and transpose flops and the E7 flops (1,029 in all) stand in a band six flops wide along the west edge, each in the free slot nearest its pin's row, with each lane's E1 and E7 clock gates east of its flops. The input and output budgets then hold only the pin wire, and the wire across the die runs from register to register through E2 and E6, which the placer puts between E1 and the tile. The valid and load flops are left to the placer, because they also take the core reset, which enters in the south centre channel and reaches every lane stage. That reset has a 350 ps budget, so that 650 ps remain for its fanout across the die.
 
 The other 306 pins are on the south edge and enter through the gaps between the south-row tiles, alternating between M7 and M3. The store write, APB, power handshake, ``clk`` and ``rst_n`` (162 pins) use the centre channel, the scan ports of tiles 0, 1, 4 and 5 and of tiles 2, 3, 6 and 7 (64 pins each) use the two other channels, and ``scan_en``, ``test_mode`` and the top chains (16 pins) use the 10 um west margin. The centre channel's 7.6 um between the tile halos holds 118 M7 and 211 M3 tracks for 81 pins on each layer. M3 pins keep 0.08 um clear of the columns of vias that join the M2 rails to the M5 straps, because the lowest rail's via pad lies 13 nm above the pin, which leaves 168 M3 tracks in the centre channel. Above an 8 um strip of port buffers along the south edge, global placement keeps every channel nearly empty (5% density), because channel logic draws its current through the channel's few VDD straps from the spine. The top routes on M1 to M7 and crosses the tiles on M7 only. M8 and M9 carry power.
 
 The top's clock tree reaches each tile's ``clk`` pin earlier than the top's own flops by the tile's insertion delay at each corner, because the tile inputs are driven from top flops only a few um away. The tile's input minimum of 60 ps covers what is left, and flat timing across the hierarchy confirms the hold margin.
 
-The tree is built in three parts. The tile clock gates (ICGx4, since an ICGx1 left 140 ps of slew on the tile pin at SS) hang on a branch of their own from the port: a BUFx12f at the spine centre, one for the west and one for the east pair of tile columns, and one BUFx8 between the gates of each column's two tiles. The register tree is built by the tool without insertion delay for the macros. Each leaf's ungated registers and the SRAM clock pins then go behind BUFx4 stages, at most eight sinks to a buffer, until they meet the mean of the gated registers, and BUFx4 stages ahead of the register tree's root delay it until the tile pins plus the late end of the tile's clock tree arcs meet the register mean at SS. The tile's registers sit near that late end (mean 290 ps against arcs of 225 to 274 ps at SS in its own sign-off).
+The tree is built from a root at the pin in four steps, so that its shape follows the floorplan and not the placement.
+
+- Root. ``clk`` enters in the south centre channel, and a BUFx12f beside the pin drives both the register tree and the tile branch, so the port's driver sees only a few um of wire.
+- Tile branch. A BUFx12f at the spine's centre feeds one BUFx12f for the west and one for the east pair of tile columns, and each of those a BUFx8 between the clock gates of a column's two tiles, which face each other across the spine. The gates (ICGx4, because an ICGx1 left 140 ps of slew on the tile pin at SS) stand beside their tiles' ``clk`` pins, so the eight branches have equal length.
+- Register tree. The tool builds it with its latency balancing across the clock gates, leaves of at most 12 registers within 30 um and buffers every 60 um on long spans. Each SRAM's clock pin joins the leaf of the nearest ungated register. A leaf driver whose pins see more than 70 ps of slew at SS on placement estimates is upsized to BUFx16f, or its leaf is split in two, and a lone far register gets a BUFx4 beside it.
+- Balance. Every leaf whose registers arrive more than 10 ps before the 95th percentile of the arrivals at SS gets BUFx4 stages ahead of its driver until it meets that target. A register's clock pin is always driven by a leaf driver, never by one of these delay stages. BUFx12f stages ahead of the tile branch's centre buffer or ahead of the register tree's root then bring the tile pins plus the late end of the tile's clock tree arcs within 12 ps of the register mean at SS. The tile's registers sit near that late end (mean 290 ps against arcs of 225 to 274 ps at SS in its own sign-off).
 
 Power grid and bumps
 --------------------

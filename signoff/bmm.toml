@@ -43,7 +43,7 @@ to_ns = "stream_end_ns"
 # ports that the specification leaves to the team
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.35]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

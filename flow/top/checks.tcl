@@ -170,3 +170,53 @@ proc report_clock_arrivals {report} {
     close $file
     puts [exec cat $report]
 }
+
+# port registers against their clock's register mean, and clock pin slew, at the slow corner
+proc report_port_registers {report} {
+    set means [dict create]
+    set slews {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![get_property $pin is_register_clock]} {
+            continue
+        }
+        set clock [get_property [lindex [get_property $pin clocks] 0] name]
+        dict lappend means $clock [get_property $pin arrival_max_rise]
+        lappend slews [list [get_property $pin slew_max_rise] [get_full_name $pin]]
+    }
+    dict for {clock arrivals} $means {
+        dict set means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    set cells {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+        lappend cells {*}[get_cells -quiet -of_objects [get_property $path endpoint]]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+        lappend cells {*}[get_cells -quiet -of_objects [get_property $path startpoint]]
+    }
+    set worst [dict create]
+    set counts [dict create]
+    foreach cell [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+        set pin [get_pins -quiet $cell/CLK]
+        if {![llength $pin] || ![get_property $pin is_register_clock]} {
+            continue
+        }
+        set clock [get_property [lindex [get_property $pin clocks] 0] name]
+        set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+        if {![dict exists $worst $clock] || abs($offset) > abs([lindex [dict get $worst $clock] 0])} {
+            dict set worst $clock [list $offset $cell]
+        }
+        dict lappend counts $clock $offset
+    }
+    set file [open $report w]
+    dict for {clock arrivals} $counts {
+        set over [llength [lmap offset $arrivals {if {abs($offset) > 50} {set offset} else continue}]]
+        lassign [dict get $worst $clock] offset cell
+        puts $file [format "ss %s: %d port registers, worst %.1f ps from the mean %.1f ps at %s, %d beyond 50 ps" $clock \
+            [llength $arrivals] $offset [dict get $means $clock] $cell $over]
+    }
+    set slews [lsort -real -decreasing -index 0 $slews]
+    set over [llength [lmap item $slews {if {[lindex $item 0] > 60} {set item} else continue}]]
+    puts $file [format "ss clock pin slew: worst %.1f ps at %s, %d pins over 60 ps" {*}[lindex $slews 0] $over]
+    close $file
+    puts [exec cat $report]
+}

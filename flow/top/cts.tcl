@@ -25,18 +25,13 @@ foreach inst [$block getInsts] {
 # The clock wires are estimated on M5, where the trunks run (19 against the platform's 51 ohm/um).
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
-set tree_options {-root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets
-    -dont_use_dummy_load -no_insertion_delay}
+# Leaves of at most 12 registers within 30 um, and buffers every 60 um on the long spans, keep the
+# register clock pins within the 60 ps of slew that the typical corner allows.
+set tree_options {-root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30
+    -distance_between_buffers 60 -repair_clock_nets -dont_use_dummy_load}
 clock_tree_synthesis {*}$tree_options
 
-# tile gates on a branch from the port
-# Each tile's own tree is 225 to 310 ps at SS, so the tile pins must see the edge that much earlier
-# than the top's registers. The branch starts at the port, a buffer at the spine's centre feeds one
-# buffer for the west and one for the east pair of tile columns, and each of those one buffer between
-# the gates of a column's two tiles, which face each other across the spine. The middle level halves
-# the long spans, whose resistance set the branch's delay on routed estimates.
-set port_net [[$block findBTerm clk] getNet]
 proc clock_buffer {master name input x y} {
     set block [ord::get_db_block]
     set net [odb::dbNet_create $block ${name}_net]
@@ -48,6 +43,84 @@ proc clock_buffer {master name input x y} {
     [$buffer findITerm Y] connect $net
     return $net
 }
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# sinks split in halves across their wider spread until each group has at most size
+proc clusters {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
+    }
+    set points [lmap iterm $iterms {list $iterm {*}[center [$iterm getBBox]]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]
+}
+
+# registers that the builder left on a branch net, beside other buffers or gates, get leaf buffers
+# of their own at their centre, because the branch's long wire reaches them with a slow edge
+set leaf_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set registers {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match DFF* $master] || [string match SDF* $master]} {
+            lappend registers $iterm
+        } else {
+            incr branches
+        }
+    }
+    if {!$branches || ![llength $registers]} {
+        continue
+    }
+    foreach group [clusters $registers 8] {
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [center [$iterm getBBox]] px py
+            incr x $px
+            incr y $py
+        }
+        set count [llength $group]
+        set leaf_net [clock_buffer BUFx4_ASAP7_75t_R clkbuf_branch_leaf_[incr leaf_index] $net [expr {$x / $count}] [expr {$y / $count}]]
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+    }
+}
+puts "$leaf_index leaf buffers for registers on branch nets"
+
+# clock root at the pin
+# The port's driver sees only the few um to a strong buffer beside the pin, which feeds the register
+# tree and the tile branch with a sharp edge.
+set port_net [[$block findBTerm clk] getNet]
+set register_roots [lmap iterm [$port_net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+lassign [center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] pin_x pin_y
+set root_net [clock_buffer BUFx12f_ASAP7_75t_R clkbuf_port $port_net $pin_x [expr {$pin_y + 2000}]]
+foreach root $register_roots {
+    set iterm [[$block findInst [lindex $root 0]] findITerm [lindex $root 1]]
+    $iterm disconnect
+    $iterm connect $root_net
+}
+
+# tile gates on a branch from the root
+# Each tile's own tree is 225 to 310 ps at SS, so the tile pins must see the edge that much earlier
+# than the top's registers. A buffer at the spine's centre feeds one buffer for the west and one for
+# the east pair of tile columns, and each of those one buffer between the gates of a column's two
+# tiles, which face each other across the spine. The middle level halves the long spans, whose
+# resistance set the branch's delay on routed estimates.
 set columns {}
 foreach column {0 1 2 3} {
     lassign [[$block findInst u_tile_gate$column.u_icg] getLocation] x north_y
@@ -56,7 +129,7 @@ foreach column {0 1 2 3} {
 }
 set spine_y [lindex $columns 0 1]
 set centre_x [expr {([lindex $columns 0 0] + [lindex $columns 3 0]) / 2}]
-set tile_net [clock_buffer BUFx12f_ASAP7_75t_R clkbuf_tiles $port_net $centre_x $spine_y]
+set tile_net [clock_buffer BUFx12f_ASAP7_75t_R clkbuf_tiles $root_net $centre_x $spine_y]
 set tile_root [$block findInst clkbuf_tiles]
 foreach side {west east} pair {{0 1} {2 3}} {
     set x [expr {([lindex $columns [lindex $pair 0] 0] + [lindex $columns [lindex $pair 1] 0]) / 2}]
@@ -73,11 +146,11 @@ foreach side {west east} pair {{0 1} {2 3}} {
     }
 }
 
-# SRAM clock pins on the leaf net of the nearest ungated register
+# SRAM clock pins on a leaf beside the nearest ungated register of clk
 proc ungated {net} {
     while {1} {
         if {[llength [$net getBTerms]]} {
-            return 1
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
@@ -90,9 +163,6 @@ proc ungated {net} {
         set net [[[$driver getInst] findITerm A] getNet]
     }
 }
-proc center {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set leaves {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -104,6 +174,7 @@ foreach inst [$block getInsts] {
         lappend leaves [center [$inst getBBox]] $net
     }
 }
+set sram_leaves 0
 foreach {sram clock} $srams {
     lassign [center [[$sram findITerm clk] getBBox]] x y
     set best {}
@@ -116,37 +187,85 @@ foreach {sram clock} $srams {
             set best $net
         }
     }
-    [$sram findITerm clk] connect $best
-    puts "[$sram getName]/clk on [$best getName], [expr {$distance / 1000.0}] um from its nearest register"
+    # a leaf buffer of its own, fed from the register leaf's parent, so that the SRAM can be balanced apart
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set sram_net [clock_buffer BUFx4_ASAP7_75t_R clkbuf_sram_[incr sram_leaves] $parent $x $y]
+    [$sram findITerm clk] connect $sram_net
+    puts "[$sram getName]/clk on [$sram_net getName] from [$parent getName], [expr {$distance / 1000.0}] um from its nearest register"
 }
 
-# one buffer between a net and some of its loads, at their centre
-# sinks split in halves across their wider spread until a buffer drives at most eight, to keep the
-# leaf slew within the 60 ps that the typical corner allows
-proc clusters {iterms size} {
-    if {[llength $iterms] <= $size} {
-        return [list $iterms]
+# leaf nets of clk: driver instance, its clock input, and the register and SRAM clock pins it drives
+proc clock_leaves {} {
+    set leaves [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![get_property $pin is_register_clock]} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks] || [get_property [lindex $clocks 0] name] ne "clk"} {
+            continue
+        }
+        dict lappend leaves [get_nets -of_objects $pin] $pin
     }
-    set points [lmap iterm $iterms {list $iterm {*}[center [$iterm getBBox]]}]
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-    set half [expr {[llength $sorted] / 2}]
-    concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]
+    foreach pin [get_pins -quiet u_store*u_macro/clk] {
+        dict lappend leaves [get_nets -of_objects $pin] $pin
+    }
+    return $leaves
+}
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+proc leaf_driver {net} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {![llength $driver]} {
+        return {}
+    }
+    set cell [get_cells -of_objects $driver]
+    set input [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    if {[llength $input] > 1} {
+        set input [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    }
+    list $cell [get_property $cell ref_name] $input
 }
 
-proc delay_sinks {sinks} {
-    set block [ord::get_db_block]
-    set by_net [dict create]
-    foreach sink $sinks {
-        lassign [split $sink /] inst pin
-        set iterm [[$block findInst $inst] findITerm $pin]
-        dict lappend by_net [[$iterm getNet] getName] $iterm
-    }
-    dict for {name iterms} $by_net {
-        set net [$block findNet $name]
-        foreach group [clusters $iterms 8] {
+# leaf drivers sized for the clock pin slew
+# Slew at SS on placement estimates runs about a quarter above the typical corner's, so a leaf over
+# 70 ps gets a stronger buffer, and one still over it is split in two halves.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set split 0
+set resized 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    dict for {net pins} [clock_leaves] {
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+        if {$slew <= 70} {
+            continue
+        }
+        lassign [leaf_driver $net] cell master input
+        if {$cell eq ""} {
+            continue
+        }
+        set index [lsearch $sizes $master]
+        if {$index >= 0 && $index < [llength $sizes] - 1} {
+            [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster [lindex $sizes end]]
+            incr resized
+            continue
+        }
+        # a lone far sink gets a small buffer beside it, which loads the long wire least; a wider
+        # leaf keeps its driver for one half and gets a second driver for the other
+        set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+        if {[llength $iterms] == 1} {
+            set groups [list $iterms]
+            set source [[lindex $iterms 0] getNet]
+            set master BUFx4_ASAP7_75t_R
+        } else {
+            set groups [lrange [clusters $iterms [expr {([llength $iterms] + 1) / 2}]] 1 end]
+            set source [[sta::sta_to_db_pin $input] getNet]
+            set master BUFx16f_ASAP7_75t_R
+        }
+        foreach group $groups {
             set x 0
             set y 0
             foreach iterm $group {
@@ -155,98 +274,102 @@ proc delay_sinks {sinks} {
                 incr y $py
             }
             set count [llength $group]
-            set index [incr ::delay_buffers]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clkdelay_leaf_$index]
-            set loads [odb::dbNet_create $block clknet_delay_$index]
-            $loads setSigType CLOCK
-            $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-            $buffer setPlacementStatus PLACED
+            set half_net [clock_buffer $master clkbuf_split_[incr split] $source [expr {$x / $count}] [expr {$y / $count}]]
             foreach iterm $group {
                 $iterm disconnect
-                $iterm connect $loads
+                $iterm connect $half_net
             }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $loads
         }
     }
 }
-set ::delay_buffers 0
+puts "$resized leaf drivers upsized, $split leaf drivers added"
 
-# The builder hangs the clock gates and the ungated registers on the same leaves, so the gated
-# registers are an ICG and its branch later. Each leaf's ungated registers and SRAMs are delayed
-# behind buffers of their own until they meet the gated registers' mean at SS.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set gated {}
-set leaf_sinks [dict create]
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match SDF* $name] || [string match DFF* $name]} {
-        set pin CLK
-    } elseif {$name eq "fakeram_256x64"} {
-        set pin clk
-    } else {
-        continue
-    }
-    set net [[$inst findITerm $pin] getNet]
-    set clocks [get_property [get_pins [$inst getName]/$pin] clocks]
-    if {![llength $clocks] || [get_property [lindex $clocks 0] name] ne "clk"} {
-        continue
-    }
-    if {[ungated $net]} {
-        dict lappend leaf_sinks [$net getName] "[$inst getName]/$pin"
-    } elseif {$pin eq "CLK"} {
-        lappend gated [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-    }
+# leaves padded to a common arrival
+# Every leaf whose registers arrive earlier than the late end of the tree gets buffers ahead of its
+# driver, so that the port registers, the lane stages and the store all sit within a few ps of one
+# target at SS. The target is the 95th percentile of the register arrivals as the builder left them,
+# and a leaf is padded while it is more than half a buffer's delay early.
+# The stream input registers and the SRAMs aim 40 ps earlier. Their inputs have a minimum delay of 0
+# from the register mean (the SRAMs need 50 ps of hold), so an early clock there saves hold buffers,
+# while both still lie well within the port registers' 50 ps of the mean.
+proc early_leaf {pins} {
+    set name [get_full_name [lindex $pins 0]]
+    expr {[string match *lane_data* $name] || [string match *command_matrix* $name] ||
+          [string match *command_transpose* $name] || [string match *u_macro/clk $name]}
 }
-set gated_mean [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
-puts [format "gated registers %.1f ps at SS" $gated_mean]
-dict for {net sinks} $leaf_sinks {
-    for {set step 0} {$step < 8} {incr step} {
-        set arrivals [lmap sink $sinks {get_property [get_pins $sink] arrival_max_rise}]
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        if {$mean > $gated_mean - 20} {
-            break
+set pad 0
+for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set leaves [clock_leaves]
+    set arrivals {}
+    dict for {net pins} $leaves {
+        lappend arrivals {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
+    }
+    if {$round == 0} {
+        set sorted [lsort -real $arrivals]
+        set target [lindex $sorted [expr {int(0.95 * [llength $sorted])}]]
+    }
+    set early 0
+    dict for {net pins} $leaves {
+        set leaf_mean [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+        set leaf_target $target
+        if {[early_leaf $pins]} {
+            set leaf_target [expr {$target - 40}]
         }
-        delay_sinks $sinks
-        estimate_parasitics -placement
-    }
-    puts [format "%s: %d sinks at %.1f ps after %d buffers" $net [llength $sinks] $mean $step]
-}
-
-# register tree delayed until the tiles' own trees end on the registers' mean at SS
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-# The tile's registers sit near the late end of its clock tree path arcs (mean 290 ps against arcs of 225
-# to 274 ps at SS in its own sign-off), so the late arc is the target.
-lassign [tile_insertion [lindex $::env(TOP_SS_LIBS) end]] early late
-set tile_tree $late
-set register_root [[lindex [$port_net getITerms] 0] getInst]
-if {$register_root eq $tile_root} {
-    set register_root [[lindex [$port_net getITerms] 1] getInst]
-}
-for {set added 0} {$added < 40} {incr added} {
-    set registers {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {[get_property $pin is_register_clock] && [get_property [lindex [get_property $pin clocks] 0] name] eq "clk"} {
-            lappend registers [get_property $pin arrival_max_rise]
+        if {$leaf_mean > $leaf_target - 10} {
+            continue
         }
+        lassign [leaf_driver $net] cell master input
+        if {$cell eq ""} {
+            continue
+        }
+        set input_net [[[sta::sta_to_db_pin $input] getNet] getName]
+        lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $input_net -load_pins $input \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkpad_[incr pad]
+        incr early
     }
-    set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-    set tiles [lmap pin [get_pins u_tile*/clk] {get_property $pin arrival_max_rise}]
-    set tile_mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles] + $tile_tree}]
-    puts [format "registers %.1f ps, tile registers %.1f ps at SS" $register_mean $tile_mean]
-    if {$tile_mean - $register_mean < 12} {
+    puts [format "round %d: target %.1f ps at SS, %d leaves padded" $round $target $early]
+    if {!$early} {
         break
     }
-    set input [$register_root findITerm A]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$input getNet] getName] \
-        -load_pins [list [$register_root getName]/A] -location [lmap value [$register_root getLocation] {expr {$value / 1000.0}}] \
-        -buffer_name clkdelay_$added
-    set register_root [[[$input getNet] getFirstOutput] getInst]
-    estimate_parasitics -placement
 }
-puts "$added delay buffers ahead of the register tree"
+puts "$pad pad buffers ahead of leaf drivers"
+
+# tiles and registers aligned
+# The tile's registers sit near the late end of its clock tree path arcs (mean 290 ps against arcs of
+# 225 to 274 ps at SS in its own sign-off), so the late arc is the target. Whichever side is early is
+# delayed at its root, the tile branch ahead of its centre buffer and the register tree at the pin.
+lassign [tile_insertion [lindex $::env(TOP_SS_LIBS) end]] early late
+set heads [lmap root $register_roots {join $root /}]
+set tile_heads [list clkbuf_tiles/A]
+for {set added 0} {$added < 40} {incr added} {
+    estimate_parasitics -placement
+    set registers {}
+    dict for {net pins} [clock_leaves] {
+        lappend registers {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
+    }
+    set register_mean [mean $registers]
+    set tile_mean [expr {[mean [lmap pin [get_pins u_tile*/clk] {get_property $pin arrival_max_rise}]] + $late}]
+    puts [format "registers %.1f ps, tile registers %.1f ps at SS" $register_mean $tile_mean]
+    if {abs($tile_mean - $register_mean) < 12} {
+        break
+    }
+    if {$tile_mean > $register_mean} {
+        set chain heads
+    } else {
+        set chain tile_heads
+    }
+    lassign [split [lindex [set $chain] 0] /] head_inst head_pin
+    set input [[$block findInst $head_inst] findITerm $head_pin]
+    # each stage stands at the driver, so that it drives the span itself and adds one buffer's delay
+    set source [[[$input getNet] getFirstOutput] getInst]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [[$input getNet] getName] -load_pins [set $chain] \
+        -location [lmap value [$source getLocation] {expr {$value / 1000.0}}] -buffer_name clkdelay_$added
+    set driver [[[[$block findInst $head_inst] findITerm $head_pin] getNet] getFirstOutput]
+    set $chain [list "[[$driver getInst] getName]/A"]
+}
+puts "$added delay buffers ahead of the register tree or the tile branch"
 
 # legal placement
 set_propagated_clock [all_clocks]
@@ -265,6 +388,7 @@ estimate_parasitics -placement
 set reports $build/reports
 report_cts -out_file $reports/10_cts.txt
 report_clock_arrivals $reports/10_cts_clock.txt
+report_port_registers $reports/10_cts_ports.txt
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
