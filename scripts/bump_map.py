@@ -61,16 +61,20 @@ while y + half <= height:
         rows.append(y)
     y += pitch
 
+spine_rows = [y for y in rows if spine_south + half <= y <= spine_north - half]
+if len(spine_rows) != 2:
+    sys.exit(f"expected two bump rows in the spine, found {len(spine_rows)}")
+
+# The south spine row is three of four VDD, since it feeds the port buffers at the south edge down the
+# channels, and the north row three of four VSS. The SRAM row so gets both rails within a pitch.
 bumps = []
-spine_row = 0
 for y in rows:
-    if spine_south + half <= y <= spine_north - half:
-        # three of four spine bumps are VDD, VSS staggered between rows, and all VDD over the SRAM row
+    if y in spine_rows:
+        majority, minority = ("VDD", "VSS") if y == spine_rows[0] else ("VSS", "VDD")
         for column, x in enumerate(columns):
             over_sram = x + half > sram_west and x - half < sram_east
-            net = "VSS" if (column - spine_row) % 4 == 1 and not over_sram else "VDD"
+            net = minority if column % 4 == 1 else majority
             bumps.append((net, x, y, "sram row" if over_sram else "spine"))
-        spine_row += 1
     elif y + half <= spine_south or y - half >= spine_north:
         for column, x in enumerate(columns):
             bumps.append(("VDD_BMM" if column % 2 == 0 else "VSS", x, y, "tile row"))
@@ -78,10 +82,10 @@ for y in rows:
         sys.exit(f"bump row at y = {y} um straddles a spine edge")
 
 spine = [net for net, x, y, over in bumps if over != "tile row"]
-if any(net == "VSS" for net, x, y, over in bumps if over == "sram row"):
-    sys.exit("a VSS bump stands over the SRAM row")
-if spine.count("VDD") * 4 < len(spine) * 3:
-    sys.exit(f"only {spine.count('VDD')} of {len(spine)} spine bumps are VDD")
+if spine.count("VDD") != spine.count("VSS"):
+    sys.exit(f"{spine.count('VDD')} of {len(spine)} spine bumps are VDD, not half")
+if {net for net, x, y, over in bumps if over == "sram row"} != {"VDD", "VSS"}:
+    sys.exit("the SRAM row lacks a VDD or a VSS bump")
 
 
 def feed_points(net, x, y):
