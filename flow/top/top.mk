@@ -48,7 +48,7 @@ top-floorplan: $(TOP_BUILD)/6_pdn.odb
 top-global: $(TOP_BUILD)/8_scan.odb $(TOP_BUILD)/reports/8_constraints.txt
 top-place: $(TOP_BUILD)/9_place.odb $(TOP_BUILD)/reports/9_constraints.txt $(TOP_BUILD)/bmm_place.png
 top-congestion: $(TOP_BUILD)/reports/9_congestion.txt
-top-bumps: flow/top/bumps.csv flow/top/bump_sources.toml
+top-bumps: flow/top/bumps.csv flow/top/bump_sources.toml doc/bump_map.rst doc/pictures/bump_map.png
 top-cts: $(TOP_BUILD)/10_cts.odb
 top-repair: $(TOP_BUILD)/11_repair.odb
 top-groute: $(TOP_BUILD)/12_groute.odb
@@ -144,10 +144,11 @@ $(TOP_BUILD)/reports/9_congestion.txt: flow/top/congestion.tcl $(TOP_BUILD)/9_pl
 	sed -n '/Final congestion report/,/^$$/p' $(TOP_BUILD)/logs/9_congestion.log > $@
 	test -s $@
 
-# generated and committed: the bump map for hand-off and its M9 feed points for signoff's IR
-flow/top/bumps.csv flow/top/bump_sources.toml &: scripts/bump_map.py $(TOP_BUILD)/6_pdn.odb
+# generated and committed: the bump map for hand-off, its document and picture, and its M9 feed points for signoff's IR
+flow/top/bumps.csv flow/top/bump_sources.toml doc/bump_map.rst doc/pictures/bump_map.png &: scripts/bump_map.py $(TOP_BUILD)/6_pdn.odb
 	set -o pipefail; $(TOP_PYTHON) scripts/bump_map.py $(TOP_BUILD)/6_pdn.odb flow/top/bumps.csv \
-	--sources flow/top/bump_sources.toml 2>&1 | tee $(TOP_BUILD)/logs/bumps.log
+	--sources flow/top/bump_sources.toml --doc doc/bump_map.rst --picture doc/pictures/bump_map.png \
+	2>&1 | tee $(TOP_BUILD)/logs/bumps.log
 
 $(TOP_BUILD)/stub/bmm_tile.lef $(TOP_BUILD)/stub/bmm_tile_slow.lib $(TOP_BUILD)/stub/bmm_tile_typical.lib $(TOP_BUILD)/stub/bmm_tile_fast.lib &: flow/top/tile_stub.py
 	python3 flow/top/tile_stub.py $(TOP_BUILD)/stub
