@@ -1,7 +1,7 @@
 Likasi-BMM design review
 ========================
 
-The plan in the Likasi-BMM specification was reviewed against the requirements by working concrete cases through it. Each finding below is a fault shown by its failing case, and the fix given is the one now in the RTL, constraints or flow. Rows R2-1 to R2-4 are from the second review of the plan, after the command crossings and the power sequencer had changed. The tests and runs in the last column are planned. Which of them exist and pass is recorded in the Status section of the Likasi-BMM readme.
+The plan in the Likasi-BMM specification was reviewed against the requirements by working concrete cases through it. Each finding below is a fault shown by its failing case, and the fix given is the one now in the RTL, constraints or flow. Rows R2-1 to R2-4 are from the second review of the plan, after the command crossings and the power sequencer had changed, and rows R3-1 to R3-8 from the third, of the top's clock structure and the stream registers held at the west edge. R3-4 is left out, because it held only if the port budgets counted from the clock port, and they count from the register mean. The band of stream registers was later dropped for routing congestion (run top-6). The tests and runs in the last column are planned. Which of them exist and pass is recorded in the Status section of the Likasi-BMM readme.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +40,8 @@ The plan in the Likasi-BMM specification was reviewed against the requirements b
    * - DR-6
      - Scaled from the kit's 2.7% for a single source point at 4 mW, the SRAM stretch at about 8 mW for each VDD bump shows 5.4% with bump centres as sources, and a spine band with one bump row shows 4.2%. Both exceed the top's 1.8% in the first split of 0.6% and 1.8%.
      - high
-     - Fixed bump offset with two bump rows in the spine, three of four spine bumps and every bump over the SRAM row on VDD, and each bump modelled as points on its straps under the pad. The limit is split as 0.3% in the tile, where the kit shows about 0.2%, and 2.1% at the top.
-     - ``signoff`` ir at tile and top, with VSS checked at the SRAM row
+     - Fixed bump offset with two bump rows in the spine, and each bump modelled as points on its straps under the pad. The limit is split as 0.3% in the tile, where the kit shows about 0.2%, and 2.1% at the top. Run top-5 then showed VSS short beside the SRAMs and VDD short at the south end of the centre channel, so the spine bumps are now split evenly between VDD and VSS (the north row three of four VSS, over the SRAM row), the M9 straps are shifted so that each pad covers two of its net, and the channels carry VDD on M8 and M9.
+     - ``signoff`` ir at tile and top, with VSS checked at the SRAM row (runs top-5 and top-ir-1)
    * - DR-7
      - E3 and the broadcast register drive tile inputs from a few um away. At FF the data arrives about 50 ps after the edge, while the tile's flops are clocked 80 to 90 ps late through the top's clock gate and the tile's own tree, so about 1,200 tile inputs miss hold by about 45 ps and need 3,500 to 4,700 buffers.
      - medium
@@ -82,3 +82,38 @@ The plan in the Likasi-BMM specification was reviewed against the requirements b
      - medium
      - Cleared bits are ORed into a pending mask in pclk and sent together when the handshake is idle, and pending or in-flight bits read 0. An APB reset loads the mask with all five bits, and ERROR reads 0 from the first cycle after it.
      - test=resets (clears in consecutive transfers)
+   * - R3-1
+     - The interface gave the tile's input window (60 to 300 ps) after the edge at the tile's ``clk`` pin. With that pin reached 262 to 286 ps before the top's registers, the tile's own hold check at its first flops would miss by about 240 ps on all 137 data inputs, and the lane inputs would arrive 310 to 340 ps after that edge. The broadcast load inputs come from the spine centre, up to about 215 um from the far tiles' pins.
+     - high
+     - The window counts from the mean edge at the tile's registers, as the tile's constraints have always set it, and the interface now says so and names the load inputs' source.
+     - tile sign-off (port budgets, slack), top sign-off on the tile's views, ``make flat-timing``
+   * - R3-2
+     - Only the root is common to E3 and the tile's first flop, so about 370 ps of clock path on each side is unshared. 5% of it, the 12 ps balance tolerance and the 10 ps hold uncertainty come to about 60 ps at SS, against the tile's 60 ps input minimum.
+     - medium
+     - The top's hold repair adds delay on the tile inputs that need it, at SS and FF. The tile's arcs stay aimed at the top's mean, because they span 49 ps and the tile registers must lie within 50 ps of the mean at both ends.
+     - top sign-off (hold at every corner), ``make flat-timing``, hold buffer count in the run record
+   * - R3-3
+     - 520 outputs on M6 with a free track beside each use 1,040 of the 1,047 M6 tracks at the west edge, and the core grid's horizontal M6 straps also run to that edge.
+     - medium
+     - None in the plan. The pin script puts each pin on a free track clear of the supply straps, and all 1,046 stream pins were placed and routed with DRC and LVS clean.
+     - ``signoff`` drc, lvs and routing (runs top-5 and later)
+   * - R3-5
+     - Each padded leaf has its own chain of delay stages, so two neighbouring leaves share no clock path below their branch, and a scan hop between them at FF needs about 31 ps of hold against about 28 ps of clock to output.
+     - low
+     - A clock gate whose leaves are all early is padded once ahead of its clock pin, shared by all its leaves. Hops that still miss get hold repair in every mode.
+     - top sign-off hold in func and shift, hold buffer count in the run record
+   * - R3-6
+     - 1,000 - 350 - 30 is 620 ps, not the 650 ps given for the core reset's fanout.
+     - low
+     - Corrected to 620 ps.
+     - specification text
+   * - R3-7
+     - The buffer between the clock gates of tile columns 1 and 2 falls on SRAM 0 and SRAM 3, whose outlines span those x positions at the spine's centre line.
+     - low
+     - The legalizer moves each buffer to the nearest free site. The eight tile pins arrive within 2 ps of each other after the tree is built.
+     - clock tree report of the stage, ``signoff`` clocks
+   * - R3-8
+     - A window of 24 ps cannot always be reached with whole stages of about 20 ps or more, and the alignment loop could then add stages on alternate sides without end.
+     - low
+     - The loop stops where the offset changes sign, which leaves at most one stage of offset.
+     - clock tree report of the stage, ``make targets``

@@ -186,7 +186,7 @@ Index 8k+c of ``scan_in`` and ``scan_out`` is chain c of tile k (0 to 63), 64 to
 Tile ports
 ----------
 
-Each tile data input goes straight to a flop or to the enable of a clock gate, and each output comes straight from a flop. The top drives the inputs from flops a few um away. Inputs arrive at most 300 ps and at least 60 ps after the edge at the tile's ``clk`` pin, and outputs may use 300 ps outside the tile.
+Each tile data input goes straight to a flop or to the enable of a clock gate, and each output comes straight from a flop. The top drives the inputs from flops a few um away. Inputs arrive at most 300 ps and at least 60 ps after the mean clock edge at the tile's registers, and outputs may use 300 ps outside the tile, counted from the same edge. The top reaches the tile's ``clk`` pin early by the tile's own insertion delay, so that this edge lines up with the top's register mean. The broadcast load inputs come from the sequencer's register at the spine centre and use the 300 ps for the wire across the spine.
 
 .. list-table::
    :header-rows: 1

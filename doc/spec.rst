@@ -344,11 +344,11 @@ The top is 373.72 x 234.86 um, a ratio of 1.59. Its width is a 9.98 um margin on
 
 The spine holds the store, the sequencer, the staging and the clamps. Each SRAM (16.72 x 42 um) has all its signal pins on one 42 um edge on M4, so it stands upright, and the four stand in one row on the spine's centre line. S0 and S1 face each other across a 10 um gap (MY and R0), and so do S2 and S3. Each gap holds its pair's write, read select and hold buffers, and the sequencer and broadcast register sit in the 13 um between the pairs. The row is 4 x 16.72 + 2 x 10 + 13 = 99.9 um long and is centred on the tile columns. The spine height is the SRAM's 42 um plus a 13 um strip above and below it (42 + 2 x 13 = 68 um). Each strip carries the two eastern lanes of its row past the SRAM row, 260 signals against 270 M4 and 203 M6 tracks. M6 over the macros adds 656 tracks, so the lanes of both rows use about a third of the horizontal M4 and M6 tracks there. The strips are held to 50% placement density. Lane stages, clamps and output stages sit in the spine along each tile's pin edge, and each tile input is driven from a top flop a few um away.
 
-The 1,046 stream pins (526 inputs and 520 outputs) are on the west edge of the spine, inputs on M4 and outputs on M6, over the 67 um between 0.5 um margins. That span has 1,396 M4 and 1,047 M6 tracks. With a free track beside each pin it gives 698 input slots and 523 output slots, 1,221 in all, which leaves 3 output slots spare. North lanes are in the north half, south lanes in the south half and the command pins between them. The nearest tile's lane is outermost, so each lane leaves the bundle without crossing another. The E1 data flops, the command's matrix and transpose flops and the E7 flops (1,029 in all) stand in a band six flops wide along the west edge, each in the free slot nearest its pin's row, with each lane's E1 and E7 clock gates east of its flops. The input and output budgets then hold only the pin wire, and the wire across the die runs from register to register through E2 and E6, which the placer puts between E1 and the tile. The valid and load flops are left to the placer, because they also take the core reset, which enters in the south centre channel and reaches every lane stage. That reset has a 350 ps budget, so that 650 ps remain for its fanout across the die.
+The 1,046 stream pins (526 inputs and 520 outputs) are on the west edge of the spine, inputs on M4 and outputs on M6, over the 67 um between 0.5 um margins. That span has 1,396 M4 and 1,047 M6 tracks. With a free track beside each pin it gives 698 input slots and 523 output slots, 1,221 in all, which leaves 3 output slots spare. North lanes are in the north half, south lanes in the south half and the command pins between them. The nearest tile's lane is outermost, so each lane leaves the bundle without crossing another. E1 and E7 are placed by the tool between the pins and their tile. Holding them in a band along the west edge was tried and left the global route 3,080 overflows at placement against 451 without it, because it crowded the strips past the SRAM row (run top-6). The core reset enters in the south centre channel and reaches every lane stage and tile. That reset has a 350 ps budget, so that 620 ps remain for its fanout across the die after the 30 ps setup uncertainty.
 
 The other 306 pins are on the south edge and enter through the gaps between the south-row tiles, alternating between M7 and M3. The store write, APB, power handshake, ``clk`` and ``rst_n`` (162 pins) use the centre channel, the scan ports of tiles 0, 1, 4 and 5 and of tiles 2, 3, 6 and 7 (64 pins each) use the two other channels, and ``scan_en``, ``test_mode`` and the top chains (16 pins) use the 10 um west margin. The centre channel's 7.6 um between the tile halos holds 118 M7 and 211 M3 tracks for 81 pins on each layer. M3 pins keep 0.08 um clear of the columns of vias that join the M2 rails to the M5 straps, because the lowest rail's via pad lies 13 nm above the pin, which leaves 168 M3 tracks in the centre channel. Above an 8 um strip of port buffers along the south edge, global placement keeps every channel nearly empty (5% density), because channel logic draws its current through the channel's few VDD straps from the spine. The top routes on M1 to M7 and crosses the tiles on M7 only. M8 and M9 carry power.
 
-The top's clock tree reaches each tile's ``clk`` pin earlier than the top's own flops by the tile's insertion delay at each corner, because the tile inputs are driven from top flops only a few um away. The tile's input minimum of 60 ps covers what is left, and flat timing across the hierarchy confirms the hold margin.
+The top's clock tree reaches each tile's ``clk`` pin earlier than the top's own flops by the tile's insertion delay at each corner, because the lane inputs are driven from top flops only a few um away. The tile's budgets count from the mean edge at its registers, which then lies within 50 ps of the top's register mean. The late end of the tile's arcs is aimed at the top's mean, the most that the 50 ps window allows, since the arcs span 49 ps. The tile's input minimum of 60 ps does not cover the on-chip variation of the unshared clock paths by itself (about 37 ps at SS on about 370 ps each side), so the top's hold repair adds delay on the tile inputs that need it, and flat timing across the hierarchy checks the result.
 
 The tree is built from a root at the pin in four steps, so that its shape follows the floorplan and not the placement.
 
@@ -360,9 +360,9 @@ The tree is built from a root at the pin in four steps, so that its shape follow
 Power grid and bumps
 --------------------
 
-The top mesh is on M8 (horizontal) and M9 (vertical) with a 10 um pitch, each pitch holding a power strap and a VSS strap 5 um apart, 1.6 um wide. Power straps over the tile rows are VDD_BMM and over the spine VDD, and they stop 1 um short of the spine edges to keep the two rails apart. VSS runs everywhere. The mesh is joined to M7 straps, at an 8 um pitch over the tiles, where they feed the tiles' M6 supply pins, and at 4 um over the spine and channels, where they feed the top's M5 and M6 grid. The half pitch gives each channel two or three straps of each net. The SRAMs are fed from M5 straps over their M4 rails. The tiles have a placement halo of 1.3 um along the spine, so that no cell sits in the last row below a tile, whose outer rail lies beyond the M5 straps where they stop at the tile's 1.0 um grid halo.
+The top mesh is on M8 (horizontal) and M9 (vertical) with a 10 um pitch, each pitch holding a power strap and a VSS strap 5 um apart, 1.6 um wide, with M9 shifted 2.5 um east of M8. Power straps over the spine are VDD. Over the tile rows they are VDD_BMM above the tiles and VDD in the channels, where the channel's M9 strap runs the whole height, so that the port buffers at the south edge draw VDD from the spine on thick metal. The last power strap of each tile row before the spine stays VDD_BMM across the whole width, because it joins the VDD_BMM straps of the core grid over the spine to the tiles. VDD and VDD_BMM pieces stop 1 um apart, and VSS runs everywhere. The mesh is joined to M7 straps, at an 8 um pitch over the tiles, where they feed the tiles' M6 supply pins, and at 4 um over the spine and channels, where they feed the top's M5 and M6 grid. The half pitch gives each channel two or three straps of each net. The SRAMs are fed from M5 straps over their M4 rails. The tiles have a placement halo of 1.3 um along the spine, so that no cell sits in the last row below a tile, whose outer rail lies beyond the M5 straps where they stop at the tile's 1.0 um grid halo.
 
-Bumps are on a 45 um grid with a fixed offset from the die origin, placed so that two bump rows fall inside the spine, 22.5 um either side of its centre line. The rows are at y = 6.5, 51.5, 96.5, 141.5, 186.5 and 231.5 um and the columns at x = 32.5 + 45n um (n = 0 to 7), 48 bumps in all. The bumps over the tile rows alternate between VDD_BMM and VSS (16 each). Over the spine three of four bumps are VDD, and every bump over the SRAM row is VDD, because VSS also returns through the tile rows. That gives 12 VDD and 4 VSS bumps in the spine. Each bump is modelled as points on its M9 straps under the pad, and these points are the sources of the IR analysis. The bump map is a plan and has not yet been drawn.
+Bumps are on a 45 um grid fixed to the die origin, at x = 32.5 + 45n um and y = 6.5 + 45n um, with a 16 um pad, and a grid point carries a bump only where its whole pad lies on the die. That leaves four rows (y = 51.5, 96.5, 141.5 and 186.5 um) of eight, 32 bumps in all, and two of the rows fall inside the spine, 22.5 um either side of its centre line. Over the tile rows VDD_BMM and VSS alternate (8 each). The spine holds 8 VDD and 8 VSS bumps. Its south row is three of four VDD, because it feeds the south channels, and its north row three of four VSS, so that the SRAM row has both rails within one pitch. The shift of M9 puts two straps of its net under every pad. Each bump is modelled as points on its M9 straps under the pad, and these points are the sources of the IR analysis. The Likasi-BMM bump map lists every bump.
 
 The specification limits static IR drop to 3% per rail at 1.25 times the peak workload. Drop is linear in current, so the limit at the workload itself is 3% / 1.25 = 2.4%. Tile and top drops add, and the limit is split as 0.3% inside the tile, whose pins are fed on M6, and 2.1% at the top (0.3 + 2.1 = 2.4). At the typical 0.7 V these are 2.1 mV and 14.7 mV. The peak workload has all lanes streaming random elements against a random half-dense matrix while the store is written, with 3.5 mW for each SRAM.
 

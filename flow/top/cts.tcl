@@ -61,6 +61,21 @@ proc clusters {iterms size} {
     concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]
 }
 
+# sinks split in halves across their wider spread until each group spans at most span dbu, x and y added
+proc compact_clusters {iterms span} {
+    set points [lmap iterm $iterms {list $iterm {*}[center [$iterm getBBox]]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] < 2 || $dx + $dy <= $span} {
+        return [list $iterms]
+    }
+    set sorted [lmap point [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [compact_clusters [lrange $sorted 0 [expr {$half - 1}]] $span] [compact_clusters [lrange $sorted $half end] $span]
+}
+
 # registers that the builder left on a branch net, beside other buffers or gates, get leaf buffers
 # of their own at their centre, because the branch's long wire reaches them with a slow edge
 set leaf_index 0
@@ -195,20 +210,22 @@ foreach {sram clock} $srams {
 }
 
 # leaf nets of clk: driver instance, its clock input, and the register and SRAM clock pins it drives
-proc clock_leaves {} {
+proc clock_leaves {{clock clk}} {
     set leaves [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
         if {![get_property $pin is_register_clock]} {
             continue
         }
         set clocks [get_property $pin clocks]
-        if {![llength $clocks] || [get_property [lindex $clocks 0] name] ne "clk"} {
+        if {![llength $clocks] || [get_property [lindex $clocks 0] name] ne $clock} {
             continue
         }
         dict lappend leaves [get_nets -of_objects $pin] $pin
     }
-    foreach pin [get_pins -quiet u_store*u_macro/clk] {
-        dict lappend leaves [get_nets -of_objects $pin] $pin
+    if {$clock eq "clk"} {
+        foreach pin [get_pins -quiet u_store*u_macro/clk] {
+            dict lappend leaves [get_nets -of_objects $pin] $pin
+        }
     }
     return $leaves
 }
@@ -228,17 +245,17 @@ proc leaf_driver {net} {
     list $cell [get_property $cell ref_name] $input
 }
 
-# leaf drivers sized for the clock pin slew
+# leaf drivers of both clocks sized for the clock pin slew
 # Slew at SS on placement estimates runs about a quarter above the typical corner's, so a leaf over
-# 70 ps gets a stronger buffer, and one still over it is split in two halves.
+# 70 ps gets a stronger buffer, and one still over it is split into compact groups.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set split 0
 set resized 0
-for {set pass 0} {$pass < 2} {incr pass} {
+foreach {pass clock} {0 clk 1 clk 2 pclk 3 pclk} {
     estimate_parasitics -placement
-    dict for {net pins} [clock_leaves] {
+    dict for {net pins} [clock_leaves $clock] {
         set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
         if {$slew <= 70} {
             continue
@@ -254,16 +271,36 @@ for {set pass 0} {$pass < 2} {incr pass} {
             continue
         }
         # a lone far sink gets a small buffer beside it, which loads the long wire least; a wider
-        # leaf keeps its driver for one half and gets a second driver for the other
+        # leaf is split into groups within 30 um, the first kept on its driver and each other on a new one
         set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
         if {[llength $iterms] == 1} {
             set groups [list $iterms]
             set source [[lindex $iterms 0] getNet]
             set master BUFx4_ASAP7_75t_R
+        } elseif {$index < 0} {
+            # a clock gate keeps its leaf, and the groups hang below it, so that they stay gated
+            set groups [compact_clusters $iterms 30000]
+            set source [[lindex $iterms 0] getNet]
+            set master BUFx12f_ASAP7_75t_R
+            if {[llength $groups] == 1} {
+                continue
+            }
         } else {
-            set groups [lrange [clusters $iterms [expr {([llength $iterms] + 1) / 2}]] 1 end]
+            set groups [compact_clusters $iterms 30000]
             set source [[sta::sta_to_db_pin $input] getNet]
-            set master BUFx16f_ASAP7_75t_R
+            set master BUFx12f_ASAP7_75t_R
+            if {[llength $groups] > 1} {
+                set groups [lrange $groups 1 end]
+            } else {
+                # one compact group far from its driver: a new driver at the group replaces the old one
+                set old [sta::sta_to_db_inst $cell]
+                set old_net [[$old findITerm Y] getNet]
+                foreach iterm $iterms {
+                    $iterm disconnect
+                }
+                odb::dbInst_destroy $old
+                odb::dbNet_destroy $old_net
+            }
         }
         foreach group $groups {
             set x 0
@@ -289,14 +326,40 @@ puts "$resized leaf drivers upsized, $split leaf drivers added"
 # driver, so that the port registers, the lane stages and the store all sit within a few ps of one
 # target at SS. The target is the 95th percentile of the register arrivals as the builder left them,
 # and a leaf is padded while it is more than half a buffer's delay early.
-# The stream input registers and the SRAMs aim 40 ps earlier. Their inputs have a minimum delay of 0
-# from the register mean (the SRAMs need 50 ps of hold), so an early clock there saves hold buffers,
-# while both still lie well within the port registers' 50 ps of the mean.
+# The SRAMs aim 40 ps earlier, since they need 50 ps of hold on inputs from flops beside them.
 proc early_leaf {pins} {
-    set name [get_full_name [lindex $pins 0]]
-    expr {[string match *lane_data* $name] || [string match *command_matrix* $name] ||
-          [string match *command_transpose* $name] || [string match *u_macro/clk $name]}
+    string match *u_macro/clk [get_full_name [lindex $pins 0]]
 }
+# clock gate above a leaf driver, through its buffers, or none
+proc leaf_gate {cell} {
+    while {1} {
+        set input [get_pins -quiet -of_objects $cell -filter "direction==input"]
+        if {[llength $input] != 1} {
+            return {}
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+        if {![llength $driver]} {
+            return {}
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return $cell
+        }
+        if {![string match BUF* $master]} {
+            return {}
+        }
+    }
+}
+proc pad_ahead {cell pin} {
+    set input [get_pins -of_objects $cell -filter "lib_pin_name==$pin"]
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[[sta::sta_to_db_pin $input] getNet] getName] -load_pins $input \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkpad_[incr ::pad]
+}
+
+# A gate whose leaves are all early is padded ahead of its clock pin, once for all of them, which
+# also gives its enable the later edge.
 set pad 0
 for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
@@ -309,32 +372,43 @@ for {set round 0} {$round < 12} {incr round} {
         set sorted [lsort -real $arrivals]
         set target [lindex $sorted [expr {int(0.95 * [llength $sorted])}]]
     }
-    set early 0
+    set gates [dict create]
     dict for {net pins} $leaves {
         set leaf_mean [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
         set leaf_target $target
         if {[early_leaf $pins]} {
             set leaf_target [expr {$target - 40}]
         }
-        if {$leaf_mean > $leaf_target - 10} {
-            continue
-        }
         lassign [leaf_driver $net] cell master input
         if {$cell eq ""} {
             continue
         }
-        set input_net [[[sta::sta_to_db_pin $input] getNet] getName]
-        lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $input_net -load_pins $input \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkpad_[incr pad]
-        incr early
+        set gate [leaf_gate $cell]
+        dict lappend gates [expr {$gate eq "" ? "none" : [get_full_name $gate]}] \
+            [list [expr {$leaf_mean < $leaf_target - 10}] $cell $gate]
     }
-    puts [format "round %d: target %.1f ps at SS, %d leaves padded" $round $target $early]
+    set early 0
+    dict for {name members} $gates {
+        set flags [lmap member $members {lindex $member 0}]
+        if {$name ne "none" && [tcl::mathfunc::min {*}$flags]} {
+            pad_ahead [lindex $members 0 2] CLK
+            incr early
+            continue
+        }
+        foreach member $members {
+            lassign $member is_early cell
+            if {$is_early} {
+                pad_ahead $cell [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
+                incr early
+            }
+        }
+    }
+    puts [format "round %d: target %.1f ps at SS, %d gates and leaves padded" $round $target $early]
     if {!$early} {
         break
     }
 }
-puts "$pad pad buffers ahead of leaf drivers"
+puts "$pad pad buffers ahead of clock gates and leaf drivers"
 
 # tiles and registers aligned
 # The tile's registers sit near the late end of its clock tree path arcs (mean 290 ps against arcs of
@@ -352,9 +426,12 @@ for {set added 0} {$added < 40} {incr added} {
     set register_mean [mean $registers]
     set tile_mean [expr {[mean [lmap pin [get_pins u_tile*/clk] {get_property $pin arrival_max_rise}]] + $late}]
     puts [format "registers %.1f ps, tile registers %.1f ps at SS" $register_mean $tile_mean]
-    if {abs($tile_mean - $register_mean) < 12} {
+    # a stage is about 20 ps, so the loop stops within 12 ps or where the sign turns
+    set offset [expr {$tile_mean - $register_mean}]
+    if {abs($offset) < 12 || ($added && $offset * $last_offset < 0)} {
         break
     }
+    set last_offset $offset
     if {$tile_mean > $register_mean} {
         set chain heads
     } else {
