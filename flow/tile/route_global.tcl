@@ -23,7 +23,26 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
+
+# clock network held in place
+# Every cell on a clock net is locked while the repair's buffers are legalized. Moved, they left their
+# clock nets to the reroute, which shifted register latencies by -6 to +16 ps at FF after hold was repaired.
+set clock_cells {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        foreach iterm [$net getITerms] {
+            lappend clock_cells [$iterm getInst]
+        }
+    }
+}
+set clock_cells [lsort -unique $clock_cells]
+foreach inst $clock_cells {
+    $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+}
 global_route -end_incremental -congestion_report_file $build/reports/11_congestion_repair.rpt
 
 check_placement -verbose
