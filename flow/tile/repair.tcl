@@ -8,6 +8,12 @@ source $::env(TILE_PLATFORM)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHLx* DLLx*}
 estimate_parasitics -placement
+
+# port budgets on estimated wires
+# The SDC takes the register at the mean clock arrival as the reference of every port delay when it is
+# read, so it is read again once the wires are estimated, as sign-off reads it on extracted ones.
+read_constraints func
+estimate_parasitics -placement
 report_corners 10_repair_before
 
 # setup at the slow corner, then hold at both

@@ -14,6 +14,10 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/11_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# port budgets on routed estimates
+read_constraints func
+estimate_parasitics -global_routing
 report_corners 11_groute_before
 
 # repair on routed estimates, rerouting only what moved
