@@ -21,12 +21,13 @@ estimate_parasitics -global_routing
 report_corners 11_groute_before
 
 # repair on routed estimates, rerouting only what moved
-# Scan links between flops of different clock gates see up to 40 ps of early and late latency apart
-# at the fast corner, and the reroute after the repair shifts it by a few ps, hence the 10 ps margin.
+# The 12 ps hold margin keeps 5 ps at sign-off for flat timing at the top. Extracted hold differs from
+# this estimate by up to -5.4 ps on the tile's scan links, and the reroute of the repaired nets costs 0.6.
+# About 1,450 endpoints at FF are below the margin here, more than 5% of the instances, hence the 8% cap.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin 12 -setup_margin 5 -max_buffer_percent 8
 
 # clock network held in place
 # Every cell on a clock net is locked while the repair's buffers are legalized. Moved, they left their
