@@ -5,6 +5,11 @@ set mode $::env(TILE_MODE)
 read_db $build/13_fill.odb
 read_libs $corner
 set ::clock_tree_built 1
+
+# The SDC takes its port reference register on the wires that it sees, so the SPEF is read before it,
+# as sign-off reads it, and again after it for the output loads.
+read_spef $build/13_fill.spef
+
 # OpenSTA passes no edge through a clock gate whose SE is held at 1, so in shift mode these reports
 # leave out every gated flop and only sign-off times them
 read_constraints $mode
