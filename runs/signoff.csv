@@ -20,15 +20,15 @@ bmm_tile,bench_latency_cycles,7
 bmm_tile,bench_stream_end_ns,3381
 bmm_tile,bench_stream_start_ns,1372
 bmm_tile,bench_throughput_gbps,512
-bmm_tile,cell_area_um2,4063.58
+bmm_tile,cell_area_um2,4121.17
 bmm_tile,core_area_um2,6781.52
 bmm_tile,die_area_um2,6960.56
 bmm_tile,excepted_endpoints,0
 bmm_tile,exceptions,2
-bmm_tile,hold_slack_ns,0.001709
+bmm_tile,hold_slack_ns,0.00801
 bmm_tile,period_ns,1
-bmm_tile,power_mw,4.52435
-bmm_tile,setup_slack_ns,0.088493
+bmm_tile,power_mw,4.52674
+bmm_tile,setup_slack_ns,0.088585
 bmm_tile,synth_cells,21188
 bmm_tile,timed_endpoints,17472
-bmm_tile,wire_length_um,144964
+bmm_tile,wire_length_um,144440
