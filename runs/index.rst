@@ -94,3 +94,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,563 (logic cells)
      - 25,908
      - :doc:`top-5`
+   * - tile-3
+     - 3c0bb3e
+     - sign-off (GDS)
+     - +88.6
+     - 0
+     - +8.0 (FF), +16.3 (SS), +17.9 (TT)
+     - 0
+     - 0
+     - 4,121
+     - 26,262 and 1,118 taps
+     - :doc:`tile-3`

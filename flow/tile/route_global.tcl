@@ -21,9 +21,10 @@ estimate_parasitics -global_routing
 report_corners 11_groute_before
 
 # repair on routed estimates, rerouting only what moved
-# The 12 ps hold margin keeps 5 ps at sign-off for flat timing at the top. Extracted hold differs from
-# this estimate by up to -5.4 ps on the tile's scan links, and the reroute of the repaired nets costs 0.6.
-# About 1,450 endpoints at FF are below the margin here, more than 5% of the instances, hence the 8% cap.
+# The 12 ps hold margin keeps 5 ps at sign-off for flat timing at the top. Extracted hold differs
+# from this estimate by up to -5.4 ps on the tile's scan links, and the reroute of the repaired nets
+# takes up to 1 ps more. About 1,450 endpoints at FF are below the margin here, more than 5% of the
+# instances, hence the 8% cap.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
