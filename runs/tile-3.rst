@@ -152,4 +152,4 @@ The top reaches the tile's ``clk`` pin early by the tile's insertion delay. Meas
 
 The means behind the driver are sign-off's clock latency. The timing views are written without the driver, so their arcs carry the lower figures, and the delay from the top's own clock slew at the pin comes on top of them.
 
-Open: the clock pin slew rose from 40.9 to 53.0 ps at TT (``_37737_/CLK``, limit 60), and its cause has not been looked at. The top has not been timed against these views, and flat timing was not run. The margin of 12 ps rests on the spread seen in one routed tile. The DRC deck ran on 36 of the die's 81 windows.
+Open: the clock pin slew rose from 40.9 to 53.0 ps at TT (``_37737_/CLK``, limit 60). That flop sits 37 um from its row 22 leaf buffer, and the leaf net's guides lie on M1 to M4, where those of tile-2 reach M5. With the clock locked the net is most likely left on its first global route, but neither that nor the other leaves has been checked. The top has not been timed against these views, and flat timing was not run. The margin of 12 ps rests on the spread seen in one routed tile. The DRC deck ran on 36 of the die's 81 windows.
