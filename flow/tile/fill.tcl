@@ -1,6 +1,6 @@
 source flow/tile/checks.tcl
 set build $::env(TILE_BUILD)
-read_db $build/12_route.odb
+read_db $build/12_eco.odb
 
 # every free site is filled, so that the wells and implants run unbroken along each row
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

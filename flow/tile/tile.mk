@@ -27,7 +27,7 @@ TILE_PYTHON   = env $(TILE_ENV) openroad -no_init -exit -threads $(TILE_THREADS)
 # each stage leaves its wall time beside its log
 TILE_TIME     = /usr/bin/time -f "%e s" -o $(TILE_BUILD)/logs/$(1).time
 
-.PHONY: tile-synth tile-floorplan tile-global tile-place tile-cts tile-repair tile-groute tile-route tile-fill tile-gds tile-report tile-abstract tile tile-clean
+.PHONY: tile-synth tile-floorplan tile-global tile-place tile-cts tile-repair tile-groute tile-route tile-eco tile-fill tile-gds tile-report tile-abstract tile tile-clean
 
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/5_pins.odb
@@ -37,6 +37,7 @@ tile-cts: $(TILE_BUILD)/9_cts.odb
 tile-repair: $(TILE_BUILD)/10_repair.odb
 tile-groute: $(TILE_BUILD)/11_groute.odb
 tile-route: $(TILE_BUILD)/12_route.odb
+tile-eco: $(TILE_BUILD)/12_eco.odb
 tile-fill: $(TILE_BUILD)/13_fill.odb
 tile-gds: $(TILE_BUILD)/bmm_tile.gds
 tile-report: $(TILE_REPORTS)
@@ -98,7 +99,13 @@ $(TILE_BUILD)/11_groute.odb: flow/tile/route_global.tcl flow/tile/checks.tcl $(T
 $(TILE_BUILD)/12_route.odb: flow/tile/route_detail.tcl $(TILE_BUILD)/11_groute.odb
 	$(call TILE_TIME,12_route) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/12_route.log flow/tile/route_detail.tcl
 
-$(TILE_BUILD)/13_fill.odb: flow/tile/fill.tcl $(TILE_BUILD)/12_route.odb
+$(TILE_BUILD)/12_route.spef: flow/tile/extract.tcl $(TILE_BUILD)/12_route.odb
+	$(call TILE_TIME,12_extract) env TILE_DB=$(TILE_BUILD)/12_route.odb TILE_SPEF=$@ $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/12_extract.log flow/tile/extract.tcl
+
+$(TILE_BUILD)/12_eco.odb: flow/tile/eco.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_SS_LIBS) $(TILE_FF_LIBS) $(TILE_BUILD)/12_route.odb $(TILE_BUILD)/12_route.spef
+	$(call TILE_TIME,12_eco) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/12_eco.log flow/tile/eco.tcl
+
+$(TILE_BUILD)/13_fill.odb: flow/tile/fill.tcl $(TILE_BUILD)/12_eco.odb
 	$(call TILE_TIME,13_fill) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/13_fill.log flow/tile/fill.tcl
 
 # the kit's cell layouts are read in place, and only the merged stream is written

@@ -1,6 +1,6 @@
 source flow/top/checks.tcl
 set build $::env(TOP_BUILD)
-read_db $build/13_route.odb
+read_db $build/13_eco.odb
 
 # every free site is filled, so that the wells and implants run unbroken along each row
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

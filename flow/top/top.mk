@@ -109,10 +109,13 @@ $(TOP_BUILD)/12_groute.odb: flow/top/route_global.tcl $(TOP_TIMING) $(TOP_BUILD)
 $(TOP_BUILD)/13_route.odb: flow/top/route_detail.tcl $(TOP_BUILD)/12_groute.odb
 	$(call TOP_TIME,13_route) env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/13_route.log flow/top/route_detail.tcl
 
-$(TOP_BUILD)/13_eco.odb: flow/top/eco.tcl $(TOP_TIMING) $(TOP_BUILD)/13_route.odb
+$(TOP_BUILD)/13_route.spef: flow/top/extract.tcl $(TOP_BUILD)/13_route.odb
+	$(call TOP_TIME,13_extract) env TOP_DB=$(TOP_BUILD)/13_route.odb TOP_SPEF=$@ $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/13_extract.log flow/top/extract.tcl
+
+$(TOP_BUILD)/13_eco.odb: flow/top/eco.tcl $(TOP_TIMING) $(TOP_BUILD)/13_route.odb $(TOP_BUILD)/13_route.spef
 	$(call TOP_TIME,13_eco) env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/13_eco.log flow/top/eco.tcl
 
-$(TOP_BUILD)/14_fill.odb: flow/top/fill.tcl $(TOP_BUILD)/13_route.odb
+$(TOP_BUILD)/14_fill.odb: flow/top/fill.tcl $(TOP_BUILD)/13_eco.odb
 	$(call TOP_TIME,14_fill) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/14_fill.log flow/top/fill.tcl
 
 # the kit's cell layouts and the tile's stream are read in place; the kit has no fakeram layout
