@@ -96,12 +96,12 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - :doc:`top-5`
    * - top-eco-1
      - 007d191
-     - ECO detailed route, stopped at 977 violations
+     - ECO detailed route, stalled at 842 violations
      - -2.9 (ECO's extraction, before)
      - -2.9
      - -31.1 (FF, before)
      - not run
-     - 977 routing
+     - 842 routing
      - not reported
      - 26,714
      - :doc:`top-eco-1`

@@ -1,7 +1,7 @@
 top-eco-1: an ECO that routes only what changed
 ===============================================
 
-Commands: ``make top-eco TOP_ROUTE_THREADS=4`` on a copy of run top-5's routed database, with make told that everything upstream is current (``-o``), three times as the stage was fixed (commit 007d191 for the last). The tile's stage ran as ``make tile-eco tile-gds TILE_THREADS=4`` on a copy of run tile-2's routed database. Stage times at the top: extraction 8 seconds, repair and legalization 3 minutes, pin access 1 minute 20 seconds, and 15 to 17 minutes for each of the router's first two iterations at 4 threads. The tile's stage took 82 seconds, and its fill and stream 33.
+Commands: ``make top-eco TOP_ROUTE_THREADS=4`` on a copy of run top-5's routed database, with make told that everything upstream is current (``-o``), three times as the stage was fixed (commit 007d191 for the last). The tile's stage ran as ``make tile-eco tile-gds TILE_THREADS=4`` on a copy of run tile-2's routed database. Stage times at the top: extraction 8 seconds, repair and legalization 3 minutes, pin access 1 minute 20 seconds, 15 to 17 minutes for each of the router's first two iterations and 3 to 5 minutes for each later one, at 4 threads. The tile's stage took 82 seconds, and its fill and stream 33.
 
 Cause
 -----
@@ -39,17 +39,18 @@ Fix
    [ERROR DRT-1231] Pin u_staging.g_lane\[1\].stage_e6_data\[46\]_reg/SI does not have access point
    [ERROR DRT-1231] Pin u_store.write_data\[14\]_reg/SE does not have access point
 
-On run top-5's database the repair inserted 52 slew buffers and resized one cell, swapped the threshold voltage of 8 cells for setup and inserted 744 hold buffers for 471 endpoints. Shift-mode hold repair found nothing to repair. The first attempt of the route reached 3,507 violations after iteration 0 and 558 after iteration 1, against 12,514 and 3,376 for the full reroute of run top-4, and then stopped with DRT-1231 on the two pins above. Both are on nets that kept their wires. The second attempt, with those two nets routed again, reached 4,066 after iteration 0, 1,137 after iteration 1 and 977 after iteration 2, and was stopped in iteration 3. The scan-enable net on the second pin has 35 pins, and routing it again doubled the count after iteration 1. What was left is mostly on M2, V5 and M1:
+On run top-5's database the repair inserted 52 slew buffers and resized one cell, swapped the threshold voltage of 8 cells for setup and inserted 744 hold buffers for 471 endpoints. Shift-mode hold repair found nothing to repair. The first attempt of the route reached 3,507 violations after iteration 0 and 558 after iteration 1, against 12,514 and 3,376 for the full reroute of run top-4, and then stopped with DRT-1231 on the two pins above. Both are on nets that kept their wires. The second attempt, with those two nets routed again, reached 4,066 after iteration 0, 1,137 after iteration 1, then 977, 861 and 842, and was stopped in iteration 5. The scan-enable net on the second pin has 35 pins, and routing it again doubled the count after iteration 1. From iteration 2 on, the M1 and M2 counts hardly moved, so this route had stalled much as the full reroute did. The table after iteration 4:
 
 .. code-block:: text
 
    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
-   CutSpcTbl            0      0      0     12      0      6      0    237      0
-   EOL                  0     12      3      0      1      0      0      0      7
-   Metal Spacing       84    258     12      0      2      0      0      0      7
-   Short                0    217     11      0      6      0      2      0      1
-   eolKeepOut           0     60      7      0      8      0      0      0     24
+   CutSpcTbl            0      0      0     10      0      2      0    147      0
+   EOL                  0      9      1      0      1      0      0      0      7
+   Metal Spacing       84    253      4      0      2      0      0      0      7
+   Short                0    217     11      0      5      0      1      0      1
+   eolKeepOut           0     45      3      0      8      0      0      0     24
 
+The router was stopped before it wrote its DRC report, so the place of these violations is not known either. The 84 M1 spacing violations stood unchanged from iteration 1 on, on a layer that no signal wire uses, which suggests cell pins that the router cannot reach where their cells stand.
 The stage has therefore not been shown to converge on the top, and no ECO database, fill, GDS or sign-off of the top exists from it.
 
 The antenna check runs after the route and would repair and route again until clean. ASAP7 has no antenna rules, so it found 0 violations. The stage writes ``13_eco.odb``, which the fill reads, and then extracts it again for the figures below. The tile's stage is the same script at its own level. On run tile-2's database it found nothing to repair (setup +88.5 ps at SS, hold +1.7 ps at FF), rerouted no net, and left the wiring exactly as it was. The SPEF extracted from its ECO database is identical to the routed one apart from the date line.
@@ -93,7 +94,7 @@ The ECO's own figures are from its extraction of run top-5's routed database, wi
    * - routing violations
      - 0
      - 0
-     - 977 after iteration 2, not converged
+     - 842 after iteration 4, stalled
 
 Hold agrees with sign-off to the tenth of a picosecond, but setup at lane 7's inputs reads 30.8 ps better in the ECO. A session with the slow corner alone on the same SPEF also gave -2.9 ps at ``u_staging.g_lane[7].lane_data[35]_reg/D``, so the difference lies in the parasitics of the long input nets and not in the two corners. A setup margin of 10 ps therefore leaves those endpoints failing at sign-off.
 
