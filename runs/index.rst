@@ -105,3 +105,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 4,121
      - 26,262 and 1,118 taps
      - :doc:`tile-3`
+   * - top-eco-1
+     - 007d191
+     - ECO detailed route, stalled at 842 violations
+     - -2.9 (ECO's extraction, before)
+     - -2.9
+     - -31.1 (FF, before)
+     - not run
+     - 842 routing
+     - not reported
+     - 26,714
+     - :doc:`top-eco-1`
