@@ -246,8 +246,9 @@ proc leaf_driver {net} {
 }
 
 # leaf drivers of both clocks sized for the clock pin slew
-# Slew at SS on placement estimates runs about a quarter above the typical corner's, so a leaf over
-# 70 ps gets a stronger buffer, and one still over it is split into compact groups.
+# A leaf over 55 ps at SS on placement estimates gets a stronger buffer, and one still over it is split
+# into groups within 20 um: the routed top read 85 ps at TT on a leaf that the estimate put under 70 ps
+# at SS (run top-7).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
@@ -257,7 +258,7 @@ foreach {pass clock} {0 clk 1 clk 2 pclk 3 pclk} {
     estimate_parasitics -placement
     dict for {net pins} [clock_leaves $clock] {
         set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
-        if {$slew <= 70} {
+        if {$slew <= 55} {
             continue
         }
         lassign [leaf_driver $net] cell master input
@@ -271,7 +272,7 @@ foreach {pass clock} {0 clk 1 clk 2 pclk 3 pclk} {
             continue
         }
         # a lone far sink gets a small buffer beside it, which loads the long wire least; a wider
-        # leaf is split into groups within 30 um, the first kept on its driver and each other on a new one
+        # leaf is split into groups within 20 um, the first kept on its driver and each other on a new one
         set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
         if {[llength $iterms] == 1} {
             set groups [list $iterms]
@@ -279,14 +280,14 @@ foreach {pass clock} {0 clk 1 clk 2 pclk 3 pclk} {
             set master BUFx4_ASAP7_75t_R
         } elseif {$index < 0} {
             # a clock gate keeps its leaf, and the groups hang below it, so that they stay gated
-            set groups [compact_clusters $iterms 30000]
+            set groups [compact_clusters $iterms 20000]
             set source [[lindex $iterms 0] getNet]
             set master BUFx12f_ASAP7_75t_R
             if {[llength $groups] == 1} {
                 continue
             }
         } else {
-            set groups [compact_clusters $iterms 30000]
+            set groups [compact_clusters $iterms 20000]
             set source [[sta::sta_to_db_pin $input] getNet]
             set master BUFx12f_ASAP7_75t_R
             if {[llength $groups] > 1} {

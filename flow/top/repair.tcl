@@ -12,7 +12,7 @@ estimate_parasitics -placement
 # hold is judged against the tiles' own trees.
 set test_ports [get_ports {scan_en test_mode scan_in*}]
 unset_case_analysis $test_ports
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 set_case_analysis 0 $test_ports
 # routed estimates read the long lane and output nets about 100 ps slower than placement ones, hence
 # the setup margin

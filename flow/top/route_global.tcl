@@ -11,13 +11,45 @@ set_global_routing_layer_adjustment $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/12_congestion.rpt -verbose
 
-# setup repair on routed estimates, then the whole design is routed again
-# The incremental router stopped with GRT-0228 (edge usage over its limit) during this repair, and
-# hold repair here had not passed its first round after 8 minutes, so hold is left to the repair stage.
+# slew, setup and hold repair on routed estimates, then the whole design is routed again
+# Long port and lane nets left 475 ps of slew at the routed top (run top-7), so no wire runs longer
+# than 100 um without a repeater. Hold is repaired here too, in func and then in shift, because the
+# routed clock moved the broadcast and store registers by up to 60 ps from the tree's estimate.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+set test_ports [get_ports {scan_en test_mode scan_in*}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
+unset_case_analysis [get_ports scan_in*]
+set ::env(SIGNOFF_MODE) shift
+read_sdc_strictly $::env(TOP_SDC)
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 2
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set ::env(SIGNOFF_MODE) func
+read_sdc_strictly $::env(TOP_SDC)
+
+# The clock network stays where it was timed while the new buffers are legalized, so that the
+# reroute keeps the clock nets as they are.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+}
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/12_congestion_repair.rpt -verbose
 
 check_placement -verbose
