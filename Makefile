@@ -54,7 +54,7 @@ signoff:
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) exit-tests || status=1; \
 	$(MAKE) scan-sim-tile scan-sim-top SCAN_TILE_DB=build/bmm_tile/13_fill.odb SCAN_TOP_DB=build/bmm/14_fill.odb || status=1; \
-	$(MAKE) top-check TOP_CHECK_TILE=build/bmm_tile/13_fill.odb || status=1; \
+	$(MAKE) top-check || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) targets || status=1; \
 	exit $$status

@@ -116,3 +116,36 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - 26,714
      - :doc:`top-eco-1`
+   * - top-6
+     - 3821bf2 to b8ec049
+     - repair, two runs to global route
+     - +5.8 to -77.7 (placement)
+     - 0 to -292 (placement)
+     - +14.9 (repair stage)
+     - 451 to 5,717 (trial global route)
+     - not run
+     - not reported
+     - not reported
+     - :doc:`top-6`
+   * - top-7
+     - b8ec049, 7ae6a5b
+     - sign-off (GDS)
+     - -45.0
+     - -102.5
+     - -45.7 (FF), -60.4 (shift)
+     - 0
+     - 0
+     - 2,425 (logic cells)
+     - 14,915
+     - :doc:`top-7`
+   * - top-8
+     - 00c4cb2
+     - sign-off (GDS)
+     - -44.9
+     - -295.9
+     - -22.1 (FF), -58.3 (shift)
+     - 0
+     - 0
+     - 2,759 (logic cells)
+     - 16,768
+     - :doc:`top-8`

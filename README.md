@@ -2,43 +2,44 @@
 
 The bit-matrix multiply unit of a vector processor. It multiplies 64-bit elements by a stationary 64x64 bit matrix over GF(2). Eight identical tiles on a switched supply (VDD_BMM) each serve one lane. The top level holds a store of 16 matrices in four 256x64 SRAMs, the load sequencer, lane staging with output clamps, an APB register block with the power sequencer, and a March C- memory BIST. The kit is ASAP7 and the clock is 1.0 GHz at SS.
 
-<img src="runs/pictures/top-5-place.png" width="480" alt="placed top, run top-5">
+<img src="runs/pictures/top-8-place.png" width="480" alt="placed top, run top-8">
 
-The placed top of run top-5: eight tiles (blue) in two rows either side of the spine, the four SRAMs (orange) upright in facing pairs, the lane stages coloured by pipeline stage, and the channels between the tiles kept nearly empty.
+The placed top of run top-8: eight tiles (blue) in two rows either side of the spine, the four SRAMs (orange) upright in facing pairs, the lane stages coloured by pipeline stage, and the channels between the tiles kept nearly empty.
 
 ## Status
 
-The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS. The top is routed to GDS and its whole sign-off runs to SIGNOFF OPEN: 25 checks pass, and IR drop, slack, clocks and slew miss, each listed in signoff/pending with its figure.
+The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS (run tile-3). The top is routed to GDS on that tile (run top-8, commit 00c4cb2) and its whole sign-off passes 25 checks, IR drop and the floorplan among them; slack, clocks and slew miss, each listed in signoff/pending with its figure.
 
 RTL freeze is declared at commit 42edb99. Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 512 Gb/s | 512 Gb/s (bench_throughput_gbps) | bench test=workload, af914a4 |
-| latency | at most 7 cycles | 7 cycles (bench_latency_cycles) | bench test=workload, af914a4 |
-| tile instances | about 23,000 | 21,188 cells at synthesis, 25,472 placed and routed plus 1,118 taps | tile-2, 55bc870 |
-| top own instances | about 12,000 | 8,827 cells at synthesis, 17,708 placed and routed plus 8,200 taps | top-5, dd7d748 |
-| all instances | about 196,000 | 178,249 logic cells over both levels (signoff all_levels_cells), 237,944 with taps in run top-4 | top-4, top-5 |
-| tile utilization | 52% | 52.9% at the floorplan, 55.4% placed | tile-2, make targets |
-| top aspect ratio | about 1.6:1 | 373.72 x 234.86 um, 1.59:1 | top-5 |
-| scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 525 | tile-2, top-4 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (top); 30 of 30, 20 of 20 (tile) | af914a4, tile run of e164f29 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | af914a4 |
-| gate-level bench | every run on the synthesized and final netlists | passes, from three random starts and from all ones, both levels, power-cycle and BIST runs included | top-5, tile run of e164f29 |
-| SLVT share | at most 28% | 0% of instances | top-4, top-5, make targets |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS bmm_tile, 27 checks | tile run of e164f29 |
-| tile timing | met at SS and FF | setup +88.5 ps at SS, hold +1.7 ps at FF | tile-2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed | top-5, 0eeda50 |
-| top setup at SS | met | -35.0 ps, 14 endpoints (lane 7 inputs) | top-5 |
-| top hold | met at every corner | -34.1 ps SS, -31.1 ps FF (202 endpoints), -20.0 ps TT in func; -51.6 ps in shift (scan inputs) | top-5 |
-| port register skew | 50 ps of the mean | 109.3 ps at SS, 11 of 1,193 registers over (64.1 ps in run top-4) | top-5 |
-| clock pin slew at TT | at most 60 ps | 156 ps, 68 pins over (106 ps in run top-4) | top-5 |
-| static IR drop at the workload, top | 2.1% of each rail | VDD 2.29%, VDD_BMM 1.19%, VSS 2.35% | top-5 |
-| static IR drop at the workload, tile | 0.3% of each rail | VDD 0.18%, VSS 0.14% | tile-2 |
-| IR drop summed over the levels at 1.25 x the workload | 3% per rail | VDD 2.86%, VDD_BMM 1.71%, VSS 3.12% | top-5, make targets |
-| flat timing | met at SS and FF | setup -34.5 ps at SS from lane 7's inputs; hold into the tiles +12.7 ps at SS and -18.1 ps at FF (255 endpoints, tiles 0, 1, 4 and 5; -4.9 ps in run top-4); inside the tiles as their own sign-off | top-5, make flat-timing |
-| power | about 80 mW estimated | 82.1 mW at the workload (tiles 8 x 4.52 mW, SRAMs 4 x 6.35 mW with the specified 3.5 mW each added) | top-5 |
-| DRC, LVS | clean | clean at both levels (the deck on 183 of 912 windows of the top) | tile-2, top-5 |
+| throughput | 512 Gb/s | 512 Gb/s (bench_throughput_gbps) | top-8, 00c4cb2 |
+| latency | at most 7 cycles | 7 cycles (bench_latency_cycles) | top-8, 00c4cb2 |
+| tile instances | about 23,000 | 21,188 cells at synthesis, 26,262 placed and routed | tile-3 |
+| top own instances | about 12,000 | 8,827 cells at synthesis, 16,768 placed and routed with taps | top-8, 00c4cb2 |
+| tile utilization | 52% | 52.9% at the floorplan | tile-3, make targets |
+| top aspect ratio | about 1.6:1 | 373.72 x 234.86 um, 1.59:1 | top-8 |
+| scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 525 | tile-3, top-8 (make top-check) |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (top) | top-8 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | top-8 |
+| gate-level bench | every run on the synthesized and final netlists | passes at both levels | tile-3, top-8 |
+| power cycle and BIST on the final netlists | pass | 12 of 12 steps (make exit-tests), stuck bit reported in SRAM 2 only | top-8 |
+| SLVT share | at most 28% | 0% of instances | top-8, make targets |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS bmm_tile, 28 checks | tile-3 |
+| tile timing | met at SS and FF | setup +88.6 ps at SS, hold +8.0 ps at FF | tile-3 |
+| top sign-off | SIGNOFF PASS | 25 checks pass; slack, clocks and electrical open | top-8, 00c4cb2 |
+| top setup at SS | met | -44.9 ps from lane 7's inputs (26 endpoints), -16.4 ps to lane 7's outputs | top-8 |
+| top hold | met at every corner | -14.4 ps SS, -5.4 ps TT, -22.1 ps FF (74 endpoints) in func; -58.3 ps in shift (scan inputs) | top-8 |
+| port register skew | 50 ps of the mean | 55.6 ps at SS, 32 of 1,193 registers (47.4 ps in run top-7, 109.3 ps in top-5) | top-8 |
+| clock pin slew at TT | at most 60 ps | 84.9 ps, 9 pins (156 ps, 68 pins in top-5) | top-8 |
+| data slew at SS | at most 320 ps | 337 ps, 12 pins | top-8 |
+| static IR drop at the workload, top | 2.1% of each rail | VDD 1.26%, VDD_BMM 0.99%, VSS 1.04% | top-8 |
+| static IR drop at the workload, tile | 0.3% of each rail | VDD 0.18%, VSS 0.15% | tile-3 |
+| IR drop summed over the levels at 1.25 x the workload | 3% per rail | VDD 1.58%, VDD_BMM 1.47%, VSS 1.48% | top-8, tile-3, make targets |
+| flat timing | met at SS and FF | setup -35.7 ps at SS (lane 7 inputs); hold -22.1 ps at FF on top scan links, -9.4 ps out of the tiles, -65.6 ps in shift; into and inside the tiles +8.3 and +8.0 ps at FF | top-8, make flat-timing |
+| power | about 80 mW estimated | 82.3 mW at the workload, with each SRAM at 6.35 mW (the specified 3.5 mW added to its Liberty power) | top-8 |
+| DRC, LVS | clean | clean at both levels (the deck on a sample of windows) | tile-3, top-8 |
 
 SRAM figures rest on the kit's typical-only SRAM model with 10% derates, and the SRAM has no layout in the kit, so its cells are empty in the top's GDS. Runs and their records are in runs/index.rst.
 
@@ -65,20 +66,18 @@ SRAM figures rest on the kit's typical-only SRAM model with 10% derates, and the
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the RTL of every unit, frozen at 42edb99; the testbench with its seven runs and the tile's own bench, passing under `signoff` on RTL and on both netlists of both levels; both levels from synthesis to GDS at full size; the tile with SIGNOFF PASS; the whole sign-off of the top in every mode; the team's own checks: the four-state simulation, the scan flush of every chain of both levels, flat timing across the hierarchy and the target checks (`make fourstate scan-sim-tile scan-sim-top flat-timing targets`), each seen to fail once on a bad input.
+Closed: the specification, interface and review table (three reviews, the last of the clock structure); the RTL of every unit, frozen at 42edb99; the testbench with its seven runs and the tile's own bench, passing under `signoff` on RTL and on both netlists of both levels; the exit benches (`make exit-tests`: the power cycle with the tiles' outputs and state unknown while off, and March C- with a stuck bit planted in one SRAM); both levels from synthesis to GDS at full size; the tile with SIGNOFF PASS and 8.0 ps of hold at FF; the top's static IR drop on every rail; the top's clock built as structure (root at the pin, tile branch, tool tree, balance pass); the hand-off views (`make views`), integration notes, bump map and IR note in doc/; the team's own checks: the four-state simulation, the scan flush of every chain of both levels, the floorplan check, flat timing across the hierarchy and the target checks, each seen to fail once on a bad input.
 
-`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile and then the top, and runs the team's own checks. Its stages have run one by one (runs tile-2 and top-5) but not yet as one command from a clean checkout. The tile takes about an hour, the top about 40 minutes, and each sign-off run about 20 minutes.
+`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile and then the top, and runs the team's own checks. Its stages ran one by one for runs tile-3 and top-8, but not yet as one command from a clean checkout. The tile takes about 2 hours at 4 threads, the top about 45 minutes, and each sign-off run about 15 to 25 minutes.
 
 Open (each miss is a row of signoff/pending with its figure):
 
-- IR drop at the top: VDD 2.29% at the port buffers of the south centre channel and VSS 2.35% beside SRAM 2, against 2.1%. Summed over the levels at 1.25 times the workload, VSS is 3.12% against 3%.
-- Top setup at SS: lane 7's inputs miss by up to 35.0 ps. The global placer put the E1 input registers of lanes 3 and 7 about 320 um east, beside their tiles (`lane_data[28]` at x = 322 um in run top-4), so each input crosses the die in the cycle that the 450 ps budget leaves. E1 should be held at the west end, as `flow/top/lanes.py` holds E3 at the tile pins; this has not been done.
-- Top hold: 202 endpoints at FF (worst -31.1 ps into the SRAM write data), tile 3's `result_valid` at SS (-34.1 ps) and the first flops of the top scan chains in shift (-51.6 ps). The shift repair in the flow runs on placement estimates only.
-- Port register skew (109.3 ps against 50) and clock pin slew at the typical corner (156 ps against 60 on 68 pins behind the leaf delay buffers). Both were better in run top-4 (64.1 ps, 106 ps), since the hand-balanced leaves follow the placement.
-- Slew on 18 data pins of repair buffers on long port nets (up to 420 ps against 320 at SS).
-- The scripted ECO stage (`make top-eco`) repairs slew, setup and hold on extracted parasitics, but its reroute of every net stalled at about 1,040 violations, so it is not in the chain to GDS.
-- Flat timing misses hold into tiles 0, 1, 4 and 5 by up to 18.1 ps at FF (255 endpoints), where the tile registers sit up to 40 ps after the top's mean, and scan inputs by 51.8 ps in shift. Port paths in flat timing count from the mean over every register, the tiles' included, so they differ from the top's own sign-off.
-- One mutant survives at the top (the tile clock left on while the tiles are off). The tiles keep their state in RTL simulation and their outputs are clamped, so no test at the ports can see it. Only a power-aware simulation could.
-- The locked planned cell counts (46,000 for the tile and 24,000 for the top) are twice the specification's estimates of 23,000 and 12,000 instances, which loosens the size check. It is listed in signoff/pending.
-- The tile's FF hold margin is +1.7 ps, set by scan links between flops of different row gates.
-- The tile and top flows repeat some code (flop swap, stream and fill scripts), which could be shared.
+- Top setup at SS: lane 7's inputs miss by 44.9 ps and its outputs by 16.4 ps, because the placer puts the E1 and E7 registers of the far lanes beside their tiles, so the port net crosses the die. Holding every lane's E1 and E7 in a band at the west edge was tried (run top-6) and raised the trial global route's overflow from 451 to 3,080, so it was dropped.
+- Top hold after routing: up to 22.1 ps at FF on scan links and 58.3 ps in shift from the scan inputs. Hold is repaired at the repair stage and at global route, but not on extracted wires.
+- Port register skew at 55.6 ps (47.4 ps in run top-7 on the same flow) and clock pin slew at TT at 84.9 ps on the sequencer's broadcast registers, whose leaf the balance pass sizes on placement estimates.
+- Slew on 12 data pins, up to 337 ps.
+- Flat timing misses hold from the inputs and in shift, as the top does, and a few paths out of the tiles at FF (row flat-timing of signoff/pending).
+- The top's ECO stage (`make top-eco`, run top-eco-1) routes only changed nets, but its route did not converge on the top (842 violations on run top-5, still over 6,000 after an hour on run top-7), so the top's fill reads the routed database and no repair is made on extracted wires. The tile's ECO stage is in its chain to GDS and leaves a tile that meets its limits as it is.
+- One mutant survives at the top (the tile clock left on while the tiles are off). The signoff bench may not reach inside the design, so only the exit bench checks the tile clock pins, on RTL and both netlists.
+- The tile and top flows repeat some code (flop swap, stream and fill scripts), which has not been shared.
+- `signoff run --release` was not run at either level.
