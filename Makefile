@@ -45,12 +45,17 @@ top-early: build/bmm/9_place.odb
 
 # Every level from the checkout to GDS, then the sign-off of the tile and the top and the team's own
 # checks. The top is made in a second make, so that it reads the tile's routed views.
+# The tile's sign-off runs beside the top's flow. SIGNOFF_FLAGS passes --release or --record to both.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) tile
-	$(MAKE) top-gds
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/bmm_tile.toml --out $(BUILD)/signoff/bmm_tile || status=1; \
-	signoff run signoff/bmm.toml --out $(BUILD)/signoff/bmm || status=1; \
+	signoff run signoff/bmm_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bmm_tile > $(BUILD)/signoff/bmm_tile.log 2>&1 & tile_run=$$!; \
+	$(MAKE) top-gds || status=1; \
+	wait $$tile_run || status=1; \
+	tail -n 40 $(BUILD)/signoff/bmm_tile.log; \
+	signoff run signoff/bmm.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bmm || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) exit-tests || status=1; \
 	$(MAKE) scan-sim-tile scan-sim-top SCAN_TILE_DB=build/bmm_tile/13_fill.odb SCAN_TOP_DB=build/bmm/14_fill.odb || status=1; \

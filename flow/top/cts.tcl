@@ -254,19 +254,51 @@ estimate_parasitics -placement
 set sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set split 0
 set resized 0
+set moved 0
+
+# A leaf driver that stands across an SRAM from its registers gets a new driver among them. The
+# estimate takes the straight line, but the routed wire goes round the SRAM: two sequencer leaves
+# were 83 and 102 um long for 36 and 48 um of pin spread, and gave 85 ps at TT (run top-8).
+set sram_boxes [lmap {sram clock} $srams {$sram getBBox}]
+proc across_sram {cell iterms} {
+    lassign [center [[sta::sta_to_db_inst $cell] getBBox]] x y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 0
+        }
+        lassign [center [$iterm getBBox]] px py
+        incr sum_x $px
+        incr sum_y $py
+    }
+    set px [expr {$sum_x / [llength $iterms]}]
+    set py [expr {$sum_y / [llength $iterms]}]
+    foreach box $::sram_boxes {
+        if {min($x, $px) < [$box xMax] && max($x, $px) > [$box xMin]
+            && min($y, $py) < [$box yMax] && max($y, $py) > [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach {pass clock} {0 clk 1 clk 2 pclk 3 pclk} {
     estimate_parasitics -placement
     dict for {net pins} [clock_leaves $clock] {
         set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
-        if {$slew <= 55} {
-            continue
-        }
         lassign [leaf_driver $net] cell master input
         if {$cell eq ""} {
             continue
         }
         set index [lsearch $sizes $master]
-        if {$index >= 0 && $index < [llength $sizes] - 1} {
+        set across [expr {$index >= 0 && [across_sram $cell [lmap pin $pins {sta::sta_to_db_pin $pin}]]}]
+        if {$slew <= 55 && !$across} {
+            continue
+        }
+        if {$across} {
+            incr moved
+        } elseif {$index >= 0 && $index < [llength $sizes] - 1} {
             [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster [lindex $sizes end]]
             incr resized
             continue
@@ -290,7 +322,7 @@ foreach {pass clock} {0 clk 1 clk 2 pclk 3 pclk} {
             set groups [compact_clusters $iterms 20000]
             set source [[sta::sta_to_db_pin $input] getNet]
             set master BUFx12f_ASAP7_75t_R
-            if {[llength $groups] > 1} {
+            if {[llength $groups] > 1 && !$across} {
                 set groups [lrange $groups 1 end]
             } else {
                 # one compact group far from its driver: a new driver at the group replaces the old one
@@ -320,7 +352,7 @@ foreach {pass clock} {0 clk 1 clk 2 pclk 3 pclk} {
         }
     }
 }
-puts "$resized leaf drivers upsized, $split leaf drivers added"
+puts "$resized leaf drivers upsized, $split leaf drivers added, $moved leaves across an SRAM given new drivers"
 
 # leaves padded to a common arrival
 # Every leaf whose registers arrive earlier than the late end of the tree gets buffers ahead of its

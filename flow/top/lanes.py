@@ -71,4 +71,42 @@ for inst in list(block.getInsts()):
 assert lane_cells == 8 * (64 + 73 + 3), f"found {lane_cells} lane cells"
 print(f"placed {moved} cells at the tile pin edges")
 
+# The far lanes' input (E1) and output (E7) flops are held west of the SRAM row, level with their stream
+# pins. Left free, the placer puts them beside their tiles, and the port net then crosses the die (45 ps
+# of setup missed at SS in run top-8). A band for every lane at the west edge crowded the spine, so only
+# these two lanes move, and each cross-die wire is then one flop to flop hop through E2 or E6.
+far_lanes = (3, 7)
+band_west = 104.5
+band_columns = 16
+column_pitch = 2.16
+row_origin = block.getRows()[0].getOrigin()[1] / dbu
+
+
+def row_y(y):
+    return row_origin + round((y - row_origin) / row) * row
+
+
+far_cells = 0
+for lane in far_lanes:
+    for stage, port in (("lane_data", "in_data"), ("stage_e7_data", "out_data")):
+        flops = []
+        for bit in range(64):
+            inst = block.findInst(f"u_staging.g_lane\\[{lane}\\].{stage}\\[{bit}\\]_reg")
+            assert inst is not None, f"lane {lane} {stage} bit {bit} not found"
+            pin = block.findBTerm(f"{port}[{lane * 64 + bit}]").getBBox()
+            flops.append(((pin.yMin() + pin.yMax()) / 2 / dbu, inst))
+        flops.sort(key=lambda item: item[0])
+        pins_south = flops[0][0]
+        # four flop rows a stage, each with two free rows above it, outputs above inputs
+        first_row = 0 if stage == "lane_data" else 12
+        for index, (_, inst) in enumerate(flops):
+            x = band_west + (index % band_columns) * column_pitch
+            y = row_y(pins_south + (first_row + 3 * (index // band_columns)) * row)
+            inst.setLocation(int(x * dbu), int(y * dbu))
+            inst.setPlacementStatus("FIRM")
+            far_cells += 1
+
+assert far_cells == len(far_lanes) * 128, f"found {far_cells} far lane flops"
+print(f"placed {far_cells} far lane flops west of the sram row")
+
 design.writeDb(f"{build}/7_lanes.odb")

@@ -16,6 +16,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/12
 # than 100 um without a repeater. Hold is repaired here too, in func and then in shift, because the
 # routed clock moved the broadcast and store registers by up to 60 ps from the tree's estimate.
 estimate_parasitics -global_routing
+global_route -start_incremental
 set test_ports [get_ports {scan_en test_mode scan_in*}]
 unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
@@ -31,26 +32,44 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set ::env(SIGNOFF_MODE) func
 read_sdc_strictly $::env(TOP_SDC)
 
-# The clock network stays where it was timed while the new buffers are legalized, so that the
-# reroute keeps the clock nets as they are.
-set held {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+# The clock network stays where it was timed while the new buffers are legalized, and only the nets
+# that the repair touched are routed again. A full reroute moved other nets' wires and took back up to
+# 34 ps of the hold just repaired (run top-8).
+proc legalize_and_reroute {report} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
         }
     }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -congestion_report_file $report
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/12_congestion_repair.rpt -verbose
+legalize_and_reroute $build/reports/12_congestion_repair.rpt
+
+# hold again on the rerouted nets, in func and in shift
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
+unset_case_analysis [get_ports scan_in*]
+set ::env(SIGNOFF_MODE) shift
+read_sdc_strictly $::env(TOP_SDC)
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 1
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set ::env(SIGNOFF_MODE) func
+read_sdc_strictly $::env(TOP_SDC)
+legalize_and_reroute $build/reports/12_congestion_hold.rpt
 
 check_placement -verbose
 global_connect
