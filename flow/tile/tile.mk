@@ -59,8 +59,9 @@ $(TILE_BUILD)/1_floorplan.odb: flow/tile/floorplan.tcl $(TILE_BUILD)/synth.v
 $(TILE_BUILD)/2_keepout.odb: flow/tile/keepout.py $(TILE_BUILD)/1_floorplan.odb
 	$(call TILE_TIME,2_keepout) $(TILE_PYTHON) -log $(TILE_BUILD)/logs/2_keepout.log flow/tile/keepout.py
 
-$(TILE_BUILD)/3_scan_swap.odb: flow/tile/scan_swap.py $(TILE_BUILD)/2_keepout.odb
-	$(call TILE_TIME,3_scan_swap) $(TILE_PYTHON) -log $(TILE_BUILD)/logs/3_scan_swap.log flow/tile/scan_swap.py
+$(TILE_BUILD)/3_scan_swap.odb: flow/common/scan_swap.py $(TILE_BUILD)/2_keepout.odb
+	$(call TILE_TIME,3_scan_swap) $(TILE_PYTHON) -log $(TILE_BUILD)/logs/3_scan_swap.log flow/common/scan_swap.py \
+	$(TILE_BUILD)/2_keepout.odb $@
 
 $(TILE_BUILD)/4_pdn.odb: flow/tile/pdn.tcl flow/tile/checks.tcl $(TILE_BUILD)/3_scan_swap.odb
 	$(call TILE_TIME,4_pdn) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/4_pdn.log flow/tile/pdn.tcl
@@ -99,20 +100,26 @@ $(TILE_BUILD)/11_groute.odb: flow/tile/route_global.tcl flow/tile/checks.tcl $(T
 $(TILE_BUILD)/12_route.odb: flow/tile/route_detail.tcl $(TILE_BUILD)/11_groute.odb
 	$(call TILE_TIME,12_route) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/12_route.log flow/tile/route_detail.tcl
 
-$(TILE_BUILD)/12_route.spef: flow/tile/extract.tcl $(TILE_BUILD)/12_route.odb
-	$(call TILE_TIME,12_extract) env TILE_DB=$(TILE_BUILD)/12_route.odb TILE_SPEF=$@ $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/12_extract.log flow/tile/extract.tcl
+$(TILE_BUILD)/12_route.spef: flow/common/extract.tcl $(TILE_BUILD)/12_route.odb
+	$(call TILE_TIME,12_extract) env EXTRACT_DB=$(TILE_BUILD)/12_route.odb EXTRACT_RULES=$(TILE_PLATFORM)/rcx_patterns.rules EXTRACT_SPEF=$@ \
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/12_extract.log flow/common/extract.tcl
 
 $(TILE_BUILD)/12_eco.odb: flow/tile/eco.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_SS_LIBS) $(TILE_FF_LIBS) $(TILE_BUILD)/12_route.odb $(TILE_BUILD)/12_route.spef
 	$(call TILE_TIME,12_eco) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/12_eco.log flow/tile/eco.tcl
 
-$(TILE_BUILD)/13_fill.odb: flow/tile/fill.tcl $(TILE_BUILD)/12_eco.odb
-	$(call TILE_TIME,13_fill) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/13_fill.log flow/tile/fill.tcl
+# the SPEF is extracted from the written database, because extraction drops the router's patches
+$(TILE_BUILD)/13_fill.odb: flow/common/fill.tcl flow/common/extract.tcl flow/tile/checks.tcl $(TILE_BUILD)/12_eco.odb
+	$(call TILE_TIME,13_fill) env FILL_CHECKS=flow/tile/checks.tcl FILL_DB=$(TILE_BUILD)/12_eco.odb \
+	FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R" FILL_REPORT=$(TILE_BUILD)/reports/13_fill_cells.txt FILL_OUT=$(basename $@) \
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/13_fill.log flow/common/fill.tcl
+	$(call TILE_TIME,13_extract) env EXTRACT_DB=$@ EXTRACT_RULES=$(TILE_PLATFORM)/rcx_patterns.rules EXTRACT_SPEF=$(TILE_BUILD)/13_fill.spef \
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/13_extract.log flow/common/extract.tcl
 
 # the kit's cell layouts are read in place, and only the merged stream is written
-$(TILE_BUILD)/bmm_tile.gds: flow/tile/stream.py $(TILE_BUILD)/13_fill.odb
-	$(call TILE_TIME,13_gds) klayout -zz -r flow/tile/stream.py -rd tech_file=$(TILE_PLATFORM)/KLayout/asap7.lyt \
+$(TILE_BUILD)/bmm_tile.gds: flow/common/stream.py $(TILE_BUILD)/13_fill.odb
+	$(call TILE_TIME,13_gds) klayout -zz -r flow/common/stream.py -rd tech_file=$(TILE_PLATFORM)/KLayout/asap7.lyt \
 	-rd lefs="$(TILE_LEFS)" -rd def_file=$(TILE_BUILD)/13_fill.def -rd design=bmm_tile -rd gds_files="$(TILE_GDS)" \
-	-rd gds_file=$@ > $(TILE_BUILD)/logs/13_gds.log 2>&1
+	-rd block_gds_files= -rd allowed_empty= -rd gds_file=$@ > $(TILE_BUILD)/logs/13_gds.log 2>&1
 
 # one mode and one corner a session, as sign-off times them
 $(TILE_BUILD)/reports/14_%.txt: flow/tile/report.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_BUILD)/13_fill.odb

@@ -70,8 +70,8 @@ $(TOP_BUILD)/synth.v: flow/top/synth.tcl $(TOP_RTL) $(TOP_SS_LIBS) $(TOP_TILE_LI
 $(TOP_BUILD)/1_floorplan.odb: flow/top/floorplan.tcl $(TOP_BUILD)/synth.v $(TOP_TILE_LEF)
 	$(call TOP_TIME,1_floorplan) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/1_floorplan.log flow/top/floorplan.tcl
 
-$(TOP_BUILD)/2_scan_swap.odb: flow/top/scan_swap.py $(TOP_BUILD)/1_floorplan.odb
-	set -o pipefail; $(call TOP_TIME,2_scan_swap) $(TOP_PYTHON) flow/top/scan_swap.py 2>&1 | tee $(TOP_BUILD)/logs/2_scan_swap.log
+$(TOP_BUILD)/2_scan_swap.odb: flow/common/scan_swap.py $(TOP_BUILD)/1_floorplan.odb
+	set -o pipefail; $(call TOP_TIME,2_scan_swap) $(TOP_PYTHON) flow/common/scan_swap.py $(TOP_BUILD)/1_floorplan.odb $@ 2>&1 | tee $(TOP_BUILD)/logs/2_scan_swap.log
 
 $(TOP_BUILD)/3_macros.odb: flow/top/macros.py $(TOP_BUILD)/2_scan_swap.odb
 	set -o pipefail; $(call TOP_TIME,3_macros) $(TOP_PYTHON) flow/top/macros.py 2>&1 | tee $(TOP_BUILD)/logs/3_macros.log
@@ -109,25 +109,29 @@ $(TOP_BUILD)/12_groute.odb: flow/top/route_global.tcl $(TOP_TIMING) $(TOP_BUILD)
 $(TOP_BUILD)/13_route.odb: flow/top/route_detail.tcl $(TOP_BUILD)/12_groute.odb
 	$(call TOP_TIME,13_route) env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/13_route.log flow/top/route_detail.tcl
 
-$(TOP_BUILD)/13_route.spef: flow/top/extract.tcl $(TOP_BUILD)/13_route.odb
-	$(call TOP_TIME,13_extract) env TOP_DB=$(TOP_BUILD)/13_route.odb TOP_SPEF=$@ $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/13_extract.log flow/top/extract.tcl
+$(TOP_BUILD)/13_route.spef: flow/common/extract.tcl $(TOP_BUILD)/13_route.odb
+	$(call TOP_TIME,13_extract) env EXTRACT_DB=$(TOP_BUILD)/13_route.odb EXTRACT_RULES=$(TOP_PLATFORM)/rcx_patterns.rules EXTRACT_SPEF=$@ \
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/13_extract.log flow/common/extract.tcl
 
 $(TOP_BUILD)/13_eco.odb: flow/top/eco.tcl $(TOP_TIMING) $(TOP_BUILD)/13_route.odb $(TOP_BUILD)/13_route.spef
 	$(call TOP_TIME,13_eco) env $(TOP_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/13_eco.log flow/top/eco.tcl
 
 # The top's ECO route stalled at 842 violations on run top-5 (run top-eco-1), so fill reads the routed
 # database and the ECO stays a stage of its own (make top-eco).
-$(TOP_BUILD)/14_fill.odb: flow/top/fill.tcl $(TOP_BUILD)/13_route.odb
-	$(call TOP_TIME,14_fill) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/14_fill.log flow/top/fill.tcl
+$(TOP_BUILD)/14_fill.odb: flow/common/fill.tcl flow/top/checks.tcl $(TOP_BUILD)/13_route.odb
+	$(call TOP_TIME,14_fill) env FILL_CHECKS=flow/top/checks.tcl FILL_DB=$(TOP_BUILD)/13_route.odb \
+	FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L" \
+	FILL_REPORT=$(TOP_BUILD)/reports/14_fill_cells.txt FILL_OUT=$(basename $@) \
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/14_fill.log flow/common/fill.tcl
 
 # the kit's cell layouts and the tile's stream are read in place; the kit has no fakeram layout
 TOP_TILE_GDS ?= $(dir $(TOP_TILE_LEF))bmm_tile.gds
 TOP_GDS      := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
-$(TOP_BUILD)/bmm.gds: flow/top/stream.py $(TOP_BUILD)/14_fill.odb $(TOP_TILE_GDS)
-	$(call TOP_TIME,14_gds) klayout -zz -r flow/top/stream.py -rd tech_file=$(TOP_PLATFORM)/KLayout/asap7.lyt \
+$(TOP_BUILD)/bmm.gds: flow/common/stream.py $(TOP_BUILD)/14_fill.odb $(TOP_TILE_GDS)
+	$(call TOP_TIME,14_gds) klayout -zz -r flow/common/stream.py -rd tech_file=$(TOP_PLATFORM)/KLayout/asap7.lyt \
 	-rd lefs="$(abspath $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_SRAM_LEF) $(TOP_TILE_LEF))" \
 	-rd def_file=$(TOP_BUILD)/14_fill.def -rd design=bmm -rd gds_files="$(TOP_GDS)" \
-	-rd tile_gds_files="$(TOP_TILE_GDS)" -rd allowed_empty=fakeram_ -rd gds_file=$@ > $(TOP_BUILD)/logs/14_gds.log 2>&1
+	-rd block_gds_files="$(TOP_TILE_GDS)" -rd allowed_empty=fakeram_ -rd gds_file=$@ > $(TOP_BUILD)/logs/14_gds.log 2>&1
 
 # every mode's constraints are read on the stage's database, each mode in a session of its own
 top_constraints = for mode in func shift tiles_off; do \

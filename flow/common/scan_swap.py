@@ -1,13 +1,13 @@
-import os
 import re
+import sys
 
 import odb
 from openroad import Design, Tech
 
-build = os.environ["TILE_BUILD"]
+source, target = sys.argv[1:3]
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{build}/2_keepout.odb")
+design.readDb(source)
 block = design.getBlock()
 db = design.getTech().getDB()
 
@@ -38,4 +38,4 @@ left = sorted({inst.getMaster().getName() for inst in block.getInsts()
 assert not left, f"flops without a scan twin: {left}"
 print(f"swapped {swapped} flops for scan flops")
 
-design.writeDb(f"{build}/3_scan_swap.odb")
+design.writeDb(target)

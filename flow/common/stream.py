@@ -21,26 +21,26 @@ for cell in layout.each_cell():
 for gds in gds_files.split():
     layout.read(gds)
 
-# The tile's stream is copied in as a tree of its own, because its via cells can share names with the
-# top's and differ in shape.
-tiles = []
-for tile_gds in tile_gds_files.split():
-    tile_layout = pya.Layout()
-    tile_layout.read(tile_gds)
-    tile_top = tile_layout.top_cell()
-    layout.cell(tile_top.name).copy_tree(tile_top)
-    tiles.append(tile_top.name)
+# A hard block's stream is copied in as a tree of its own, because its via cells can share names with
+# the design's and differ in shape.
+blocks = []
+for block_gds in block_gds_files.split():
+    block_layout = pya.Layout()
+    block_layout.read(block_gds)
+    block_top = block_layout.top_cell()
+    layout.cell(block_top.name).copy_tree(block_top)
+    blocks.append(block_top.name)
 
 stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(design).copy_tree(top)
 
-# the kit ships no layout for its fakeram macros, so those stay empty
-allowed_empty = [name for name in allowed_empty.split()]
+# only cells named by a prefix in allowed_empty may stay without layout
+allowed = allowed_empty.split()
 empty = [cell.name for cell in stream.each_cell() if cell.is_empty()]
-missing = [name for name in empty if not any(name.startswith(prefix) for prefix in allowed_empty)]
+missing = [name for name in empty if not any(name.startswith(prefix) for prefix in allowed)]
 orphans = [cell.name for cell in stream.each_cell() if cell.name != design and cell.parent_cells() == 0]
 if missing or orphans:
     raise RuntimeError(f"cells without layout {missing}, orphan cells {orphans}")
 stream.write(gds_file)
-print(f"wrote {gds_file}: {sum(1 for _ in stream.each_cell())} cells, tiles from {tiles}, empty {sorted(set(empty))}")
+print(f"wrote {gds_file}: {sum(1 for _ in stream.each_cell())} cells, blocks from {blocks}, empty {sorted(set(empty))}")
