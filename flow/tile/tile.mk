@@ -48,7 +48,7 @@ $(TILE_LIBDIR)/%.lib:
 	@mkdir -p $(TILE_LIBDIR)
 	zcat $(firstword $(sort $(wildcard $(TILE_NLDM)/$*_nldm_*.lib.gz))) > $@
 
-$(TILE_BUILD)/synth.v: flow/tile/synth.tcl $(TILE_RTL) $(TILE_SS_LIBS)
+$(TILE_BUILD)/synth.v: flow/tile/synth.tcl flow/common/synth_map.tcl $(TILE_RTL) $(TILE_SS_LIBS)
 	@mkdir -p $(TILE_BUILD)/reports $(TILE_BUILD)/logs
 	$(call TILE_TIME,1_synth) env TMPDIR=/tmp $(TILE_ENV) TILE_RTL="$(TILE_RTL)" \
 	yosys -q -l $(TILE_BUILD)/logs/1_synth.log -c flow/tile/synth.tcl

@@ -61,7 +61,7 @@ $(TOP_LIBDIR)/%.lib:
 	@mkdir -p $(TOP_LIBDIR)
 	zcat $(firstword $(sort $(wildcard $(TOP_NLDM)/$*_nldm_*.lib.gz))) > $@
 
-$(TOP_BUILD)/synth.v: flow/top/synth.tcl $(TOP_RTL) $(TOP_SS_LIBS) $(TOP_TILE_LIB_SS)
+$(TOP_BUILD)/synth.v: flow/top/synth.tcl flow/common/synth_map.tcl $(TOP_RTL) $(TOP_SS_LIBS) $(TOP_TILE_LIB_SS)
 	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs
 	$(call TOP_TIME,1_synth) env TMPDIR=/tmp $(TOP_ENV) TOP_SYNTH_LIBS="$(TOP_SS_LIBS)" \
 	TOP_FLOP_LIB=$(word 1,$(call top_seq_libs,SS)) TOP_MACRO_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_LIB_SS)" TOP_RTL="$(TOP_RTL)" \
