@@ -354,7 +354,7 @@ The tree is built from a root at the pin in four steps, so that its shape follow
 
 - Root. ``clk`` enters in the south centre channel, and a BUFx12f beside the pin drives both the register tree and the tile branch, so the port's driver sees only a few um of wire.
 - Tile branch. A BUFx12f at the spine's centre feeds one BUFx12f for the west and one for the east pair of tile columns, and each of those a BUFx8 between the clock gates of a column's two tiles, which face each other across the spine. The gates (ICGx4, because an ICGx1 left 140 ps of slew on the tile pin at SS) stand beside their tiles' ``clk`` pins, so the eight branches have equal length.
-- Register tree. The tool builds it with its latency balancing across the clock gates, leaves of at most 12 registers within 30 um and buffers every 60 um on long spans. Each SRAM's clock pin joins the leaf of the nearest ungated register. A leaf driver whose pins see more than 70 ps of slew at SS on placement estimates is upsized to BUFx16f, or its leaf is split in two, and a lone far register gets a BUFx4 beside it. A leaf whose driver lies across an SRAM from the centroid of its registers gets a new driver among them, because the route around the macro made such leaves two to three times as long as their pin spread (85 ps of slew at TT on the sequencer's broadcast registers in run top-8). Leaves that drive an SRAM clock pin keep their driver.
+- Register tree. The tool builds it with its latency balancing across the clock gates, leaves of at most 12 registers within 30 um and buffers every 60 um on long spans. Each SRAM's clock pin gets a leaf buffer of its own beside the pin, fed from the parent of the nearest ungated register's leaf, so that the SRAM can be balanced apart. A leaf driver whose pins see more than 70 ps of slew at SS on placement estimates is upsized to BUFx16f, or its leaf is split in two, and a lone far register gets a BUFx4 beside it. A leaf whose driver lies across an SRAM from the centroid of its registers gets a new driver among them, because the route around the macro made such leaves two to three times as long as their pin spread (85 ps of slew at TT on the sequencer's broadcast registers in run top-8). The SRAM leaves keep their driver, which already stands at the pin.
 - Balance. Every leaf whose registers arrive more than 10 ps before the 95th percentile of the arrivals at SS gets BUFx4 stages ahead of its driver until it meets that target. A register's clock pin is always driven by a leaf driver, never by one of these delay stages. BUFx12f stages ahead of the tile branch's centre buffer or ahead of the register tree's root then bring the tile pins plus the late end of the tile's clock tree arcs within 12 ps of the register mean at SS. The tile's registers sit near that late end (mean 290 ps against arcs of 225 to 274 ps at SS in its own sign-off).
 
 Power grid and bumps
