@@ -3,7 +3,7 @@ BUILD := build
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL := rtl/bmm_pkg.sv $(filter-out rtl/bmm_pkg.sv,$(wildcard rtl/*.sv))
 
-.PHONY: ci signoff model-check rtl-elaborate limits-check bench-check tile-early top-early
+.PHONY: ci signoff model-check rtl-elaborate limits-check bench-check tile-early top-early record release
 
 CI_STEPS := model-check rtl-elaborate limits-check bench-check tile-place tile-early top-place top-early top-check fourstate scan-sim-tile
 
@@ -45,7 +45,8 @@ top-early: build/bmm/9_place.odb
 
 # Every level from the checkout to GDS, then the sign-off of the tile and the top and the team's own
 # checks. The top is made in a second make, so that it reads the tile's routed views.
-# The tile's sign-off runs beside the top's flow. SIGNOFF_FLAGS passes --release or --record to both.
+# The tile's sign-off runs beside the top's flow. SIGNOFF_FLAGS passes one of --record or --release to both.
+# The two never go in one run, because a release compares its figures with the recorded ones.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) tile
@@ -64,3 +65,13 @@ signoff:
 	$(MAKE) targets || status=1; \
 	exit $$status
 
+# figures recorded in runs/signoff.csv, then the release bars, on what make signoff built
+record:
+	signoff run signoff/bmm_tile.toml --record --out $(BUILD)/signoff/bmm_tile
+	signoff run signoff/bmm.toml --record --out $(BUILD)/signoff/bmm
+
+release:
+	status=0; \
+	signoff run signoff/bmm_tile.toml --release --out $(BUILD)/signoff/bmm_tile-release || status=1; \
+	signoff run signoff/bmm.toml --release --out $(BUILD)/signoff/bmm-release || status=1; \
+	exit $$status
