@@ -344,7 +344,7 @@ The top is 373.72 x 234.86 um, a ratio of 1.59. Its width is a 9.98 um margin on
 
 The spine holds the store, the sequencer, the staging and the clamps. Each SRAM (16.72 x 42 um) has all its signal pins on one 42 um edge on M4, so it stands upright, and the four stand in one row on the spine's centre line. S0 and S1 face each other across a 10 um gap (MY and R0), and so do S2 and S3. Each gap holds its pair's write, read select and hold buffers, and the sequencer and broadcast register sit in the 13 um between the pairs. The row is 4 x 16.72 + 2 x 10 + 13 = 99.9 um long and is centred on the tile columns. The spine height is the SRAM's 42 um plus a 13 um strip above and below it (42 + 2 x 13 = 68 um). Each strip carries the two eastern lanes of its row past the SRAM row, 260 signals against 270 M4 and 203 M6 tracks. M6 over the macros adds 656 tracks, so the lanes of both rows use about a third of the horizontal M4 and M6 tracks there. The strips are held to 50% placement density. Lane stages, clamps and output stages sit in the spine along each tile's pin edge, and each tile input is driven from a top flop a few um away.
 
-The 1,046 stream pins (526 inputs and 520 outputs) are on the west edge of the spine, inputs on M4 and outputs on M6, over the 67 um between 0.5 um margins. That span has 1,396 M4 and 1,047 M6 tracks. With a free track beside each pin it gives 698 input slots and 523 output slots, 1,221 in all, which leaves 3 output slots spare. North lanes are in the north half, south lanes in the south half and the command pins between them. The nearest tile's lane is outermost, so each lane leaves the bundle without crossing another. E1 and E7 of the near lanes (0, 1, 2, 4, 5 and 6) are placed by the tool between the pins and their tile. Holding every lane's E1 and E7 in a band along the west edge was tried and left the global route 3,080 overflows at placement against 451 without it, because it crowded the strips past the SRAM row (run top-6). The far lanes (3 and 7) are held there, because the tool put their E1 and E7 beside their tiles, and the port path then crossed the die (435 ps from the pin, 44.9 ps short at SS in run top-8). Their 256 flops stand in 16 columns at a 2.16 um pitch from x = 104.5 um, west of the SRAM row, with each stage in four rows that each have two free rows above them, starting level with the lane's lowest pin. Their port nets then end within about 140 um of the west edge, and the rest of the way to the far tile runs between lane flops (E2, E3 and E6). The lane valid flops of E1 and E7 are left to the tool, which places them with the lane accept logic near the west edge. The core reset enters in the south centre channel and reaches every lane stage and tile. That reset has a 350 ps budget, so that 620 ps remain for its fanout across the die after the 30 ps setup uncertainty.
+The 1,046 stream pins (526 inputs and 520 outputs) are on the west edge of the spine, inputs on M4 and outputs on M6, over the 67 um between 0.5 um margins. That span has 1,396 M4 and 1,047 M6 tracks. With a free track beside each pin it gives 698 input slots and 523 output slots, 1,221 in all, which leaves 3 output slots spare. North lanes are in the north half, south lanes in the south half and the command pins between them. The nearest tile's lane is outermost, so each lane leaves the bundle without crossing another. E1 and E7 of the near lanes (0, 1, 2, 4, 5 and 6) are placed by the tool between the pins and their tile. Holding every lane's E1 and E7 in a band along the west edge was tried and left the global route 3,080 overflows at placement against 451 without it, because it crowded the strips past the SRAM row (run top-6). The far lanes (3 and 7) are held there, because the tool put their E1 and E7 beside their tiles, and the port path then crossed the die (435 ps from the pin, 44.9 ps short at SS in run top-8). Their 256 flops stand in 16 columns at a 2.16 um pitch from x = 104.5 um, west of the SRAM row, with each stage in four rows that each have two free rows above them, starting level with the lane's lowest pin. Their port nets then end within about 140 um of the west edge, and the rest of the way to the far tile runs between lane flops (E2, E3 and E6). The lane valid flops of E1 and E7 are left to the tool, which placed those of lanes 3 and 7 within 60 um of the west edge in run top-9, beside the lane accept logic. The core reset enters in the south centre channel and reaches every lane stage and tile. That reset has a 350 ps budget, so that 620 ps remain for its fanout across the die after the 30 ps setup uncertainty.
 
 The other 306 pins are on the south edge and enter through the gaps between the south-row tiles, alternating between M7 and M3. The store write, APB, power handshake, ``clk`` and ``rst_n`` (162 pins) use the centre channel, the scan ports of tiles 0, 1, 4 and 5 and of tiles 2, 3, 6 and 7 (64 pins each) use the two other channels, and ``scan_en``, ``test_mode`` and the top chains (16 pins) use the 10 um west margin. The centre channel's 7.6 um between the tile halos holds 118 M7 and 211 M3 tracks for 81 pins on each layer. M3 pins keep 0.08 um clear of the columns of vias that join the M2 rails to the M5 straps, because the lowest rail's via pad lies 13 nm above the pin, which leaves 168 M3 tracks in the centre channel. Above an 8 um strip of port buffers along the south edge, global placement keeps every channel nearly empty (5% density), because channel logic draws its current through the channel's few VDD straps from the spine. The top routes on M1 to M7 and crosses the tiles on M7 only. M8 and M9 carry power.
 
