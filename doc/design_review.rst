@@ -1,7 +1,7 @@
 Likasi-BMM design review
 ========================
 
-The plan in the Likasi-BMM specification was reviewed against the requirements by working concrete cases through it. Each finding below is a fault shown by its failing case, and the fix given is the one now in the RTL, constraints or flow. Rows R2-1 to R2-4 are from the second review of the plan, after the command crossings and the power sequencer had changed, and rows R3-1 to R3-8 from the third, of the top's clock structure and the stream registers held at the west edge. R3-4 is left out, because it held only if the port budgets counted from the clock port, and they count from the register mean. The band of stream registers was later dropped for routing congestion (run top-6). The tests and runs in the last column are planned. Which of them exist and pass is recorded in the Status section of the Likasi-BMM readme.
+The plan in the Likasi-BMM specification was reviewed against the requirements by working concrete cases through it. Each finding below is a fault shown by its failing case, and the fix given is the one now in the RTL, constraints or flow. Rows R2-1 to R2-4 are from the second review of the plan, after the command crossings and the power sequencer had changed, and rows R3-1 to R3-8 from the third, of the top's clock structure and the stream registers held at the west edge. R3-4 is left out, because it held only if the port budgets counted from the clock port, and they count from the register mean. Rows R4-1 to R4-4 are from the fourth review, of the far lanes' E1 and E7 flops held west of the SRAM row and of the clock leaves given new drivers across an SRAM. The band of stream registers was later dropped for routing congestion (run top-6). The tests and runs in the last column are planned. Which of them exist and pass is recorded in the Status section of the Likasi-BMM readme.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,23 @@ The plan in the Likasi-BMM specification was reviewed against the requirements b
      - low
      - The loop stops where the offset changes sign, which leaves at most one stage of offset.
      - clock tree report of the stage, ``make targets``
+   * - R4-1
+     - Each lane stage has 65 flops, not 64 (526 inputs are 8 x 65 + 6). The 256 held flops leave the E1 and E7 valid flops of lanes 3 and 7 to the tool, which could put them beside the far tiles, as it did with the data flops in run top-8.
+     - medium
+     - None in the plan. The valid flops feed the lane accept logic at the west edge, and the tool placed those of lanes 3 and 7 within 60 um of it (x = 30.8 to 59.4 um in run top-9).
+     - placement of run top-9, top sign-off slack
+   * - R4-2
+     - The specification said that an SRAM clock pin joins the leaf of the nearest register, and that leaves driving an SRAM keep their driver. The nearest register of S1 or S2 can lie across a macro, which would leave a long leaf with its driver kept.
+     - low
+     - The text was wrong. The clock tree stage gives each SRAM clock pin a leaf buffer of its own beside the pin, fed from the parent of the nearest register's leaf, and the specification now says so.
+     - clock tree log of run top-9, top sign-off clocks
+   * - R4-3
+     - A leaf given a new driver among its registers still has its parent net routed around the SRAM, and the slew and balance steps run on placement estimates that do not see the detour.
+     - low
+     - None in the plan. The parent net drives one buffer input, whose slew is not a register clock pin's. Clock slew and port register skew are measured on extracted wires at sign-off.
+     - top sign-off clocks (run top-9)
+   * - R4-4
+     - The text said the cross-die wire runs from E1 to E2, but E2 stands about one third along the spine, inside the span of the held far-lane flops, and the pipeline table still put E1 and E7 at the west end.
+     - low
+     - Corrected. The far lanes' port nets end within about 140 um of the west edge, the rest runs between lane flops, and the pipeline table gives the far lanes' place.
+     - specification text
