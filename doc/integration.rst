@@ -3,7 +3,7 @@ Likasi-BMM integration notes
 
 The block ``bmm`` is delivered as a hard macro for the chip's floorplan. It contains eight hardened tiles (``bmm_tile``, instances ``u_tile0`` to ``u_tile7``) on the switched supply VDD_BMM, and the always-on top with the matrix store, the load sequencer, the lane staging and clamps, and the APB registers with the power sequencer and the memory BIST. The function, the registers and the behaviour at the ports are given in the Likasi-BMM specification and the Likasi-BMM interface.
 
-The figures below come from run top-5 of the top (flow at commit dd7d748, sign-off at commit 0eeda50) and run tile-2 of the tile (flow at commit 55bc870). The tile has SIGNOFF PASS. The top is not signed off. Its sign-off ends SIGNOFF OPEN, with misses in IR drop, slack, clocks and slew that are each listed with their figure in the sign-off pending list. Timing figures at the top's ports are therefore not yet final, and the clock and IR tables will be refreshed after closure.
+The figures below come from release 1.0, runs top-9 and tile-4, both built by one ``make signoff`` at commit 635409b, except where a section names another run. The tile has SIGNOFF PASS. The top is not signed off. Its sign-off ends with misses in slack and clocks (store write data and scan input ports, and one clock pin's slew), each listed with its figure in the sign-off pending list, so timing figures at the top's ports are not final.
 
 Outline and pins
 ----------------
@@ -126,7 +126,7 @@ Clocks
 
 ``clk`` runs at 1.0 GHz in operation and at 100 MHz in scan shift. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. Setup uncertainty is 30 ps and hold uncertainty 10 ps. The block contains its own clock trees, and the top gates each tile's clock.
 
-The port budgets count from the mean clock arrival at the block's own registers. The chip's clock tree must therefore be balanced to those registers, which the clock reaches one insertion delay after the ``clk`` and ``pclk`` pins. In sign-off the clock ports are driven by a BUFx2_ASAP7_75t_R. The Liberty views are written without that driver, so their clock tree path arcs start from an ideal edge at the pin and read lower (the tile's mean insertion at SS is 289.9 ps with the driver and 245.0 ps without it).
+The port budgets count from the mean clock arrival at the block's own registers. The chip's clock tree must therefore be balanced to those registers, which the clock reaches one insertion delay after the ``clk`` and ``pclk`` pins. In sign-off the clock ports are driven by a BUFx2_ASAP7_75t_R. The Liberty views are written without that driver, so their clock tree path arcs start from an ideal edge at the pin and read lower (the tile's mean insertion at SS is 284.5 ps with the driver, against arcs of 221.5 to 269.2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -139,60 +139,60 @@ The port budgets count from the mean clock arrival at the block's own registers.
      - Clock tree path arcs in the views (ps)
    * - ``clk``
      - SS
-     - 567.5
-     - 109.3 (misses)
+     - 533.6
+     - 38.0
      - 50
-     - 406.3 to 629.4
+     - 472.1 to 582.4
    * - ``clk``
      - TT
-     - 394.4
-     - 73.2 (misses)
+     - 387.2
+     - 34.6
      - 50
-     - 286.0 to 455.1
+     - 339.4 to 425.0
    * - ``clk``
      - FF
-     - 298.1
-     - 53.4 (misses)
+     - 302.6
+     - 37.1
      - 50
-     - 217.1 to 355.6
+     - 264.3 to 338.5
    * - ``pclk``
      - SS
-     - 155.6
-     - 29.7
+     - 135.8
+     - 10.9
      - 500
-     - 99.5 to 146.7
+     - 85.4 to 110.1
    * - ``pclk``
      - TT
-     - 111.0
-     - 26.3
+     - 99.7
+     - 9.8
      - 500
-     - 74.4 to 115.2
+     - 66.3 to 88.5
    * - ``pclk``
      - FF
-     - 86.0
-     - 24.2
+     - 79.6
+     - 9.3
      - 500
-     - 59.6 to 97.1
+     - 55.8 to 76.5
    * - tile ``clk``
      - SS
-     - 289.9
-     - 21.8
+     - 284.5
+     - 23.4
      - 50
-     - 224.6 to 274.3
+     - 221.5 to 269.2
    * - tile ``clk``
      - TT
-     - 201.1
-     - 16.4
+     - 197.6
+     - 17.4
      - 50
-     - 159.5 to 195.5
+     - 157.1 to 192.0
    * - tile ``clk``
      - FF
-     - 151.3
-     - 13.3
+     - 148.6
+     - 13.5
      - 50
-     - 122.1 to 151.7
+     - 120.0 to 149.0
 
-The top's rows are from the sign-off of run top-5 and from ``make views`` on its database. The tile's rows are from the sign-off of run tile-2's database. The top's clock skew in sign-off is 203.4 ps, and its clock pin slew at TT reaches 156.4 ps against a limit of 60 ps. In the tile these are 32.1 ps and 40.9 ps. The worst port register at the top is lane 3's stage A valid register (``u_staging.stage_a_valid[3]_reg``).
+The top's rows are from the sign-off of run top-9 and the tile's from that of run tile-4, and the arcs from ``make views`` on their databases. The top's clock skew in sign-off is 79.9 ps, and its clock pin slew at TT reaches 62.8 ps on one pin against a limit of 60 ps. In the tile these are 32.8 ps and 45.1 ps. The worst port register at the top is lane 2's E1 register ``u_staging.g_lane[2].lane_data[1]_reg`` at SS.
 
 Resets
 ------
@@ -311,7 +311,7 @@ Scan is full scan over 71 chains of at most 538 flops, with ``scan_en`` selectin
      - ``pclk``
      - 86
 
-The top chain lengths are from the chain report of run top-5's scan stitch. The scan flops (SDFHx1_ASAP7_75t_R) have only an inverted output, so each flop inverts the data that it shifts and a chain of odd length inverts from ``scan_in`` to ``scan_out``. Pattern generation must take the chain order and polarity from the netlist view. ``test_mode`` overrides the power sequencer, which holds isolation at 0, the tile clock gates open and ``power_request`` at 1, so scan test starts with the tiles powered.
+The top chain lengths are from the chain report of run top-9's scan stitch, and ``make top-check`` found the same. The scan flops (SDFHx1_ASAP7_75t_R) have only an inverted output, so each flop inverts the data that it shifts and a chain of odd length inverts from ``scan_in`` to ``scan_out``. Pattern generation must take the chain order and polarity from the netlist view. ``test_mode`` overrides the power sequencer, which holds isolation at 0, the tile clock gates open and ``power_request`` at 1, so scan test starts with the tiles powered.
 
 Memory BIST
 -----------
@@ -403,7 +403,7 @@ The budget is the part of the cycle used outside the block. It is counted from t
      - static
      - held by case analysis in each mode
 
-In run top-5 the block does not yet meet every budget. Lane 7's inputs miss setup at SS by up to 35.0 ps, and the scan inputs miss hold in shift by up to 51.6 ps. The outputs meet their budgets at every corner, with at least 31.2 ps of setup and 61.7 ps of hold slack.
+In run top-9 the block does not yet meet every budget. The store's write data inputs (``store_data``) miss setup at SS by up to 12.2 ps and hold at FF by up to 12.3 ps, and the scan input ``scan_in[64]`` misses hold in shift by up to 37.6 ps. The outputs meet their budgets at every corner, with at least 37.9 ps of setup and 35.7 ps of hold slack.
 
 Estimates and placeholders
 --------------------------

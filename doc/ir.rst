@@ -16,19 +16,19 @@ The specification's limit is 3% per rail at 1.25 times the workload, which is 2.
      - Summed at 1.25 x the workload (limit 3%)
      - Worst point at the top
    * - VDD
-     - 1.264%
+     - 1.293%
      - none (the tiles draw nothing from VDD)
-     - 1.580%
-     - port buffer ``input4849`` at the south end of the centre channel (188.27, 2.16 um)
+     - 1.616%
+     - clock delay buffer ``clkdelay_06294`` at the south end of the centre channel (191.92, 2.16 um)
    * - VDD_BMM
      - 0.992%
-     - 0.180% (the tile's VDD pins)
-     - 1.465%
+     - 0.178% (the tile's VDD pins)
+     - 1.462%
      - tile 7 (331.92, 42.28 um)
    * - VSS
-     - 1.037%
+     - 1.181%
      - 0.146%
-     - 1.479%
-     - clock buffer ``clkbuf_1_0_0_clk_regs`` beside SRAM 0 (160.22, 101.79 um)
+     - 1.659%
+     - repeater ``wire9760`` beside SRAM 0 (166.97, 98.01 um)
 
-The top's figures are from the sign-off of run top-8 (commit 00c4cb2), the tile's from the sign-off of run tile-3, and the sums from ``make targets`` on the same files. Every rail passes at both levels. Run top-5 had missed at the top with VDD 2.29% and VSS 2.35%, before the channels carried VDD on M8 and M9 and the spine bumps were split evenly between VDD and VSS (run top-ir-1).
+The top's figures are from the sign-off of run top-9 and the tile's from that of run tile-4 (both commit 635409b, release 1.0), and the sums from ``make targets`` on the same files. Every rail passes at both levels. Run top-5 had missed at the top with VDD 2.29% and VSS 2.35%, before the channels carried VDD on M8 and M9 and the spine bumps were split evenly between VDD and VSS (run top-ir-1).

@@ -105,6 +105,17 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 4,121
      - 26,262 and 1,118 taps
      - :doc:`tile-3`
+   * - tile-4
+     - 635409b
+     - sign-off (GDS), release
+     - +90.7
+     - 0
+     - +7.2 (FF), +15.2 (SS), +17.8 (TT)
+     - 0
+     - 0
+     - 4,121
+     - 26,264 and 1,118 taps
+     - :doc:`release-1`
    * - top-eco-1
      - 007d191
      - ECO detailed route, stalled at 842 violations
@@ -149,3 +160,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,759 (logic cells)
      - 16,768
      - :doc:`top-8`
+   * - top-9
+     - 635409b
+     - sign-off (GDS), release
+     - -12.2
+     - -18.7
+     - -12.3 (FF), -37.6 (shift)
+     - 0
+     - 0
+     - 2,635 (logic cells)
+     - 16,510 and 8,198 taps
+     - :doc:`release-1`

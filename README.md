@@ -2,44 +2,47 @@
 
 The bit-matrix multiply unit of a vector processor. It multiplies 64-bit elements by a stationary 64x64 bit matrix over GF(2). Eight identical tiles on a switched supply (VDD_BMM) each serve one lane. The top level holds a store of 16 matrices in four 256x64 SRAMs, the load sequencer, lane staging with output clamps, an APB register block with the power sequencer, and a March C- memory BIST. The kit is ASAP7 and the clock is 1.0 GHz at SS.
 
-<img src="runs/pictures/top-8-place.png" width="480" alt="placed top, run top-8">
+<img src="runs/pictures/top-9-routed.png" width="480" alt="routed top, run top-9">
 
-The placed top of run top-8: eight tiles (blue) in two rows either side of the spine, the four SRAMs (orange) upright in facing pairs, the lane stages coloured by pipeline stage, and the channels between the tiles kept nearly empty.
+The routed top of run top-9, M2 to M7 drawn from its GDS: eight tiles in two rows either side of the spine, whose wiring carries the lanes, the store and the sequencer. The SRAMs have no layout in the kit and show as gaps in the spine's wiring.
 
 ## Status
 
-The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS (run tile-3). The top is routed to GDS on that tile (run top-8, commit 00c4cb2) and its whole sign-off passes 25 checks, IR drop and the floorplan among them; slack, clocks and slew miss, each listed in signoff/pending with its figure.
+Release 1.0 is commit 635409b. One `make signoff` on a clean checkout at that commit, with build/ empty, built both levels to GDS (runs tile-4 and top-9, record runs/release-1.rst). Later commits add the records and documents and the `record` and `release` targets, and change no input of the build.
+
+The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS under `--release`. The top passes 27 checks; slack and clocks miss at a few ports and on one clock pin, so its `--release` run ends SIGNOFF FAIL. Every miss is listed in signoff/pending with its figure.
 
 RTL freeze is declared at commit 42edb99. Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 512 Gb/s | 512 Gb/s (bench_throughput_gbps) | top-8, 00c4cb2 |
-| latency | at most 7 cycles | 7 cycles (bench_latency_cycles) | top-8, 00c4cb2 |
-| tile instances | about 23,000 | 21,188 cells at synthesis, 26,262 placed and routed | tile-3 |
-| top own instances | about 12,000 | 8,827 cells at synthesis, 16,768 placed and routed with taps | top-8, 00c4cb2 |
-| tile utilization | 52% | 52.9% at the floorplan | tile-3, make targets |
-| top aspect ratio | about 1.6:1 | 373.72 x 234.86 um, 1.59:1 | top-8 |
-| scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 525 | tile-3, top-8 (make top-check) |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (top) | top-8 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | top-8 |
-| gate-level bench | every run on the synthesized and final netlists | passes at both levels | tile-3, top-8 |
-| power cycle and BIST on the final netlists | pass | 12 of 12 steps (make exit-tests), stuck bit reported in SRAM 2 only | top-8 |
-| SLVT share | at most 28% | 0% of instances | top-8, make targets |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS bmm_tile, 28 checks | tile-3 |
-| tile timing | met at SS and FF | setup +88.6 ps at SS, hold +8.0 ps at FF | tile-3 |
-| top sign-off | SIGNOFF PASS | 25 checks pass; slack, clocks and electrical open | top-8, 00c4cb2 |
-| top setup at SS | met | -44.9 ps from lane 7's inputs (26 endpoints), -16.4 ps to lane 7's outputs | top-8 |
-| top hold | met at every corner | -14.4 ps SS, -5.4 ps TT, -22.1 ps FF (74 endpoints) in func; -58.3 ps in shift (scan inputs) | top-8 |
-| port register skew | 50 ps of the mean | 55.6 ps at SS, 32 of 1,193 registers (47.4 ps in run top-7, 109.3 ps in top-5) | top-8 |
-| clock pin slew at TT | at most 60 ps | 84.9 ps, 9 pins (156 ps, 68 pins in top-5) | top-8 |
-| data slew at SS | at most 320 ps | 337 ps, 12 pins | top-8 |
-| static IR drop at the workload, top | 2.1% of each rail | VDD 1.26%, VDD_BMM 0.99%, VSS 1.04% | top-8 |
-| static IR drop at the workload, tile | 0.3% of each rail | VDD 0.18%, VSS 0.15% | tile-3 |
-| IR drop summed over the levels at 1.25 x the workload | 3% per rail | VDD 1.58%, VDD_BMM 1.47%, VSS 1.48% | top-8, tile-3, make targets |
-| flat timing | met at SS and FF | setup -35.7 ps at SS (lane 7 inputs); hold -22.1 ps at FF on top scan links, -9.4 ps out of the tiles, -65.6 ps in shift; into and inside the tiles +8.3 and +8.0 ps at FF | top-8, make flat-timing |
-| power | about 80 mW estimated | 82.3 mW at the workload, with each SRAM at 6.35 mW (the specified 3.5 mW added to its Liberty power) | top-8 |
-| DRC, LVS | clean | clean at both levels (the deck on a sample of windows) | tile-3, top-8 |
+| throughput | 512 Gb/s | 512 Gb/s (bench_throughput_gbps) | top-9, 635409b |
+| latency | at most 7 cycles | 7 cycles (bench_latency_cycles) | top-9, 635409b |
+| tile instances | about 23,000 | 21,188 cells at synthesis, 26,264 placed and routed and 1,118 taps | tile-4, 635409b |
+| top own instances | about 12,000 | 8,827 cells at synthesis, 16,510 placed and routed and 8,198 taps | top-9, 635409b |
+| tile utilization | 52% | 52.9% at the floorplan | tile-4, make targets |
+| top aspect ratio | about 1.6:1 | 373.72 x 234.86 um, 1.59:1 | top-9, make top-check |
+| scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 525 | tile-4, top-9, make top-check |
+| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | top-9, tile-4 |
+| coverage | 90% of lines and branches | top 99.5% of lines and branches; tile 100% | top-9, tile-4 |
+| gate-level bench | every run on the synthesized and final netlists | passes at both levels | tile-4, top-9 |
+| power cycle and BIST on the final netlists | pass | 12 of 12 steps (make exit-tests), stuck bit reported in SRAM 2 only | top-9 |
+| SLVT share | at most 28% | 0% of instances | top-9, make targets |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS bmm_tile, 28 checks, with `--release` | tile-4, 635409b |
+| tile timing | met at SS and FF | setup +90.7 ps at SS, hold +7.2 ps at FF | tile-4 |
+| top sign-off | SIGNOFF PASS | 27 checks pass; slack and clocks miss | top-9, 635409b |
+| top setup at SS | met | -12.2 ps from store_data (2 endpoints); outputs +37.9 ps | top-9 |
+| top hold | met at every corner | func +30.4 ps SS, +10.1 ps TT, -12.3 ps FF (13 endpoints, store_data); shift -37.6 ps SS, -30.0 ps FF (scan_in[64]) | top-9 |
+| port register skew | 50 ps of the mean | 38.0 ps at SS, none over (55.6 ps in run top-8) | top-9 |
+| clock pin slew at TT | at most 60 ps | 62.8 ps on 1 pin, u_regs.apb_pslverr_reg (84.9 ps on 9 pins in top-8) | top-9 |
+| data slew at SS | at most 320 ps | 309 ps, none over (337 ps on 12 pins in top-8) | top-9 |
+| tile registers against the top's register mean | 50 ps | +53.6 to +62.1 ps at SS, +29.9 to +35.6 ps at FF | top-9, tile-4, make targets |
+| static IR drop at the workload, top | 2.1% of each rail | VDD 1.29%, VDD_BMM 0.99%, VSS 1.18% | top-9 |
+| static IR drop at the workload, tile | 0.3% of each rail | VDD 0.18%, VSS 0.15% | tile-4 |
+| IR drop summed over the levels at 1.25 x the workload | 3% per rail | VDD 1.62%, VDD_BMM 1.46%, VSS 1.66% | top-9, tile-4, make targets |
+| flat timing | met at SS and FF | setup -39.8 ps at SS from store_data; hold -5.5 ps at FF into tile 1 (1 path), -19.0 ps in shift from scan_in[64]; inside the tiles +7.2 ps at FF | top-9, make flat-timing |
+| power | about 80 mW estimated | 81.6 mW at the workload, with each SRAM at 6.35 mW (the specified 3.5 mW added to its Liberty power) | top-9 |
+| DRC, LVS | clean | clean at both levels (the deck on a sample of windows) | tile-4, top-9 |
 
 SRAM figures rest on the kit's typical-only SRAM model with 10% derates, and the SRAM has no layout in the kit, so its cells are empty in the top's GDS. Runs and their records are in runs/index.rst.
 
@@ -59,25 +62,23 @@ SRAM figures rest on the kit's typical-only SRAM model with 10% derates, and the
 | model/ | the reference model and its self-check |
 | constraints/ | SDC by level and mode, and the UPF |
 | flow/tile/, flow/top/ | the OpenROAD and Yosys stages of each level, under make |
-| scripts/ | bump map generator, floorplan check, four-state and scan simulations, flat timing and target checks |
+| scripts/ | bump map generator, floorplan check, four-state and scan simulations, flat timing and target checks, layout picture |
 | signoff/ | sign-off configurations, locked limits and the pending list |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, design review, integration notes, bump map and IR note |
 | runs/ | run table and records with layout pictures |
 
 ## Closed and open
 
-Closed: the specification, interface and review table (three reviews, the last of the clock structure); the RTL of every unit, frozen at 42edb99; the testbench with its seven runs and the tile's own bench, passing under `signoff` on RTL and on both netlists of both levels; the exit benches (`make exit-tests`: the power cycle with the tiles' outputs and state unknown while off, and March C- with a stuck bit planted in one SRAM); both levels from synthesis to GDS at full size; the tile with SIGNOFF PASS and 8.0 ps of hold at FF; the top's static IR drop on every rail; the top's clock built as structure (root at the pin, tile branch, tool tree, balance pass); the hand-off views (`make views`), integration notes, bump map and IR note in doc/; the team's own checks: the four-state simulation, the scan flush of every chain of both levels, the floorplan check, flat timing across the hierarchy and the target checks, each seen to fail once on a bad input.
+Closed: the specification, interface and review table (four reviews, the last of the far lanes' held flops and the clock leaves moved across an SRAM); the RTL of every unit, frozen at 42edb99; the testbench with its seven runs and the tile's own bench, passing under `signoff` on RTL and on both netlists of both levels; the exit benches (`make exit-tests`: the power cycle with the tiles' outputs and state unknown while off, and March C- with a stuck bit planted in one SRAM), passing on the final netlists; both levels from synthesis to GDS at full size in one `make signoff`; the tile with SIGNOFF PASS under `--release`; the top's IR drop, electrical limits, port register skew, placement, routing, DRC and LVS; the top's clock built as structure (root at the pin, tile branch, tool tree, balance pass); the far lanes' port flops held beside their pins; the flop swap, extraction, fill, stream and synthesis mapping scripts shared by both levels; the hand-off views (`make views`), integration notes, bump map and IR note in doc/; the team's own checks: the four-state simulation, the scan flush of every chain of both levels, the floorplan check, flat timing across the hierarchy and the target checks, each seen to fail once on a bad input.
 
-`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile and then the top, and runs the team's own checks. Its stages ran one by one for runs tile-3 and top-8, but not yet as one command from a clean checkout. The tile takes about 2 hours at 4 threads, the top about 45 minutes, and each sign-off run about 15 to 25 minutes.
+`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile beside the top's flow and then on the top, and runs the team's own checks. On this machine the tile took 57 minutes to GDS at 8 threads, the top 35 minutes, and each sign-off run 13 to 21 minutes. `signoff` refuses `--record` and `--release` in one run, so `make record` writes the figures of runs/signoff.csv and `make release` then runs the release bars, each on what `make signoff` built.
 
 Open (each miss is a row of signoff/pending with its figure):
 
-- Top setup at SS: lane 7's inputs miss by 44.9 ps and its outputs by 16.4 ps, because the placer puts the E1 and E7 registers of the far lanes beside their tiles, so the port net crosses the die. Holding every lane's E1 and E7 in a band at the west edge was tried (run top-6) and raised the trial global route's overflow from 451 to 3,080, so it was dropped.
-- Top hold after routing: up to 22.1 ps at FF on scan links and 58.3 ps in shift from the scan inputs. Hold is repaired at the repair stage and at global route, but not on extracted wires.
-- Port register skew at 55.6 ps (47.4 ps in run top-7 on the same flow) and clock pin slew at TT at 84.9 ps on the sequencer's broadcast registers, whose leaf the balance pass sizes on placement estimates.
-- Slew on 12 data pins, up to 337 ps.
-- Flat timing misses hold from the inputs and in shift, as the top does, and a few paths out of the tiles at FF (row flat-timing of signoff/pending).
-- The top's ECO stage (`make top-eco`, run top-eco-1) routes only changed nets, but its route did not converge on the top (842 violations on run top-5, still over 6,000 after an hour on run top-7), so the top's fill reads the routed database and no repair is made on extracted wires. The tile's ECO stage is in its chain to GDS and leaves a tile that meets its limits as it is.
-- One mutant survives at the top (the tile clock left on while the tiles are off). The signoff bench may not reach inside the design, so only the exit bench checks the tile clock pins, on RTL and both netlists.
-- The tile and top flows repeat some code (flop swap, stream and fill scripts), which has not been shared.
-- `signoff run --release` was not run at either level.
+- Top ports: store_data misses setup at SS by 12.2 ps (2 endpoints) and hold at FF by 12.3 ps (13 endpoints) into the store's write data registers, and scan_in[64] misses hold in shift by up to 37.6 ps. Global route's repair leaves -8.7 ps of setup and -5.0 ps of hold on estimated wires, and nothing is repaired on extracted wires.
+- The top's ECO stage (`make top-eco`, run top-eco-1) routes only changed nets, but it has not been shown to converge on the top, so the top's fill reads the routed database. The tile's ECO stage is in its chain to GDS and leaves a tile that meets its limits as it is.
+- Clock pin slew at TT of 62.8 ps on one pclk register, u_regs.apb_pslverr_reg.
+- The tiles' registers land up to 62.1 ps after the top's register mean at SS (`make targets`), because the clock tree stage aligns them on placement estimates, and after routing the top's registers arrive 38 ps earlier than estimated.
+- Flat timing misses setup from store_data and hold in shift from scan_in[64], as the top does, and hold on one path into tile 1 at FF by 5.5 ps (row flat-timing of signoff/pending).
+- Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins, on RTL and both netlists. Two survive in the tile: 24 (bit 0 of the array's load row index stuck at 1 in its row compare) and 96 (the array's element valid register without its reset). Neither has a better test yet.
+- The top's `signoff run --release` ends SIGNOFF FAIL on the misses above.
