@@ -80,6 +80,8 @@ The second line is the top's recording run and the third its release run, where 
 
 Holding the far lanes' flops took lane 7's port paths out of the worst list: the worst input and output paths are now the store's write data and lane 6's outputs (+37.9 ps). With the new leaf drivers the broadcast registers are off the clock slew list, and port register skew fell from 55.6 to 38.0 ps. The one pin still over 60 ps is in the APB clock domain. The misses left are at ports. store_data misses setup at SS on 2 bits and hold at FF on 13 bits, so the write data window is tight at both ends, and the first flop of the shift chain behind scan_in[64] misses hold in shift at every corner. At global route, after its repair, estimated wires gave -8.7 ps of setup and -5.0 ps of hold in func, so the repair there did not close them either, and on extracted wires nothing is repaired until the ECO stage is in the chain.
 
+The store_data paths have a 550 ps maximum and a 0 ps minimum input delay, counted from a reference register that sign-off picks at each corner. In this run that is lane 1's E3 register at 573.6 ps at SS, 40 ps after the top's register mean, and lane 4's E1 register at 280.8 ps at FF, 22 ps before it. The store's gated write clock reaches ``write_data`` at 509.7 ps at SS and 358.6 ps at FF, so 64 ps before the reference at SS and 78 ps after it at FF. The path must then take at least about 87 ps at FF and at most about 310 ps at SS. Hold repair met the FF bound with HB4xp67 delay cells, which take 41 ps at FF and 106 to 111 ps at SS, and the two of them on store_data[63] take 217 ps at SS. Why the SS reference lies 40 ps after the mean was not traced. The tiles' registers, which land 54 to 62 ps after the mean at SS, are one candidate.
+
 The tile's figures equal those of run tile-3 within the record's 2%: setup +90.7 ps at SS, hold +7.2 ps at FF (+8.0 in tile-3), IR drop 0.18% VDD and 0.15% VSS.
 
 Cells of the routed top (``13_route.odb``, by instance name and master):

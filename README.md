@@ -75,7 +75,7 @@ Closed: the specification, interface and review table (four reviews, the last of
 
 Open (each miss is a row of signoff/pending with its figure):
 
-- Top ports: store_data misses setup at SS by 12.2 ps (2 endpoints) and hold at FF by 12.3 ps (13 endpoints) into the store's write data registers, and scan_in[64] misses hold in shift by up to 37.6 ps. Global route's repair leaves -8.7 ps of setup and -5.0 ps of hold on estimated wires, and nothing is repaired on extracted wires.
+- Top ports: store_data misses setup at SS by 12.2 ps (2 endpoints) and hold at FF by 12.3 ps (13 endpoints) into the store's write data registers, and scan_in[64] misses hold in shift by up to 37.6 ps. The store's write clock reaches those registers 64 ps before the budgets' reference register at SS and 78 ps after it at FF, and the hold cells that meet the FF bound take 2.6 times as long at SS (runs/release-1.rst). Global route's repair leaves -8.7 ps of setup and -5.0 ps of hold on estimated wires, and nothing is repaired on extracted wires.
 - The top's ECO stage (`make top-eco`, run top-eco-1) routes only changed nets, but it has not been shown to converge on the top, so the top's fill reads the routed database. The tile's ECO stage is in its chain to GDS and leaves a tile that meets its limits as it is.
 - Clock pin slew at TT of 62.8 ps on one pclk register, u_regs.apb_pslverr_reg.
 - The tiles' registers land up to 62.1 ps after the top's register mean at SS (`make targets`), because the clock tree stage aligns them on placement estimates, and after routing the top's registers arrive 38 ps earlier than estimated.
