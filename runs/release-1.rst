@@ -124,7 +124,7 @@ Own checks
    FAIL    tile clk pin + tile insertion at SS  top register mean +/- 50 ps  worst +62.1 ps at u_tile1/clk (311.3 + 284.5 against 533.6); all +53.6 to +62.1 ps
    pass    tile clk pin + tile insertion at FF  top register mean +/- 50 ps  worst +35.6 ps at u_tile1/clk (189.6 + 148.6 against 302.6); all +29.9 to +35.6 ps
 
-The clock tree stage put three stages ahead of the register tree and stopped with the tiles 9.8 ps late on placement estimates (``registers 571.4 ps, tile registers 581.2 ps at SS``). After routing the top's registers arrive at 533.6 ps, 38 ps earlier than estimated, and the tile pins about 15 ps later. The alignment needs parasitics closer to the routed ones, for example a second check after global route. Summed over the levels at 1.25 times the workload, VDD is 1.62%, VDD_BMM 1.46% and VSS 1.66%, against 3%.
+The clock tree stage put three stages ahead of the register tree and stopped with the tiles 9.8 ps late on placement estimates (``registers 571.4 ps, tile registers 581.2 ps at SS``). After routing the top's registers arrive at 533.6 ps, 38 ps earlier than estimated, and the tile pins about 15 ps later. A second alignment at global route would not help as the estimates stand: the stage's clock report puts the register mean at 613.7 ps at SS on global-route estimates, 80 ps after the extracted figure, and the tile pins at 350.1 to 369.9 ps against about 311 ps extracted. The alignment needs either extracted wires, in an ECO stage, or estimates corrected for the difference between the leaf nets on the low layers and the tile branch on the high ones. Summed over the levels at 1.25 times the workload, VDD is 1.62%, VDD_BMM 1.46% and VSS 1.66%, against 3%.
 
 ``make views`` built every view of both levels.
 
