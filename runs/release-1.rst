@@ -10,7 +10,7 @@ Both sign-off runs in the command stopped at once with ``SIGNOFF ERROR: CI and r
 - ``make flat-timing`` and ``make targets`` again, since the first time they had found no sign-off output to read. ``make fourstate``, ``make exit-tests``, ``make scan-sim-tile scan-sim-top`` and ``make top-check`` ran inside ``make signoff``;
 - ``make views``.
 
-Later commits change only documents, run records and the ``record`` and ``release`` targets, so the checkout at the release commit builds the same databases.
+Later commits change only documents, run records, the ``record`` and ``release`` targets and an option of ``scripts/gds_picture.py``, and no RTL, constraint or flow script, so a checkout of them builds the same databases.
 
 Changes from run top-8
 ----------------------

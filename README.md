@@ -8,7 +8,7 @@ The routed top of run top-9, M2 to M7 drawn from its GDS: eight tiles in two row
 
 ## Status
 
-Release 1.0 is commit 635409b. One `make signoff` on a clean checkout at that commit, with build/ empty, built both levels to GDS (runs tile-4 and top-9, record runs/release-1.rst). Later commits add the records and documents and the `record` and `release` targets, and change no input of the build.
+Release 1.0 is commit 635409b. One `make signoff` on a clean checkout at that commit, with build/ empty, built both levels to GDS (runs tile-4 and top-9, record runs/release-1.rst). Later commits add the records and documents, the `record` and `release` targets and an option of the layout picture script, and change no RTL, constraint or flow script.
 
 The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS under `--release`. The top passes 27 checks; slack and clocks miss at a few ports and on one clock pin, so its `--release` run ends SIGNOFF FAIL. Every miss is listed in signoff/pending with its figure.
 
