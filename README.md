@@ -23,7 +23,7 @@ RTL freeze is declared at commit 42edb99. Later RTL changes need a reason from a
 | tile utilization | 52% | 52.9% at the floorplan | tile-4, make targets |
 | top aspect ratio | about 1.6:1 | 373.72 x 234.86 um, 1.59:1 | top-9, make top-check |
 | scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 525 | tile-4, top-9, make top-check |
-| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | top-9, tile-4 |
+| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 under `--release` (30 of 30 and 20 of 20 with the tile's own bench) | top-9, tile-4 |
 | coverage | 90% of lines and branches | top 99.5% of lines and branches; tile 100% | top-9, tile-4 |
 | gate-level bench | every run on the synthesized and final netlists | passes at both levels | tile-4, top-9 |
 | power cycle and BIST on the final netlists | pass | 12 of 12 steps (make exit-tests), stuck bit reported in SRAM 2 only | top-9 |
@@ -80,5 +80,5 @@ Open (each miss is a row of signoff/pending with its figure):
 - Clock pin slew at TT of 62.8 ps on one pclk register, u_regs.apb_pslverr_reg.
 - The tiles' registers land up to 62.1 ps after the top's register mean at SS (`make targets`), because the clock tree stage aligns them on placement estimates, and after routing the top's registers arrive 38 ps earlier than estimated.
 - Flat timing misses setup from store_data and hold in shift from scan_in[64], as the top does, and hold on one path into tile 1 at FF by 5.5 ps (row flat-timing of signoff/pending).
-- Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins, on RTL and both netlists. Two survive in the tile: 24 (bit 0 of the array's load row index stuck at 1 in its row compare) and 96 (the array's element valid register without its reset). Neither has a better test yet.
+- Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins, on RTL and both netlists. In the tile's release run two survive, 24 (row 60's write also lands on row 61) and 96 (the array's element valid register without its reset), because a release judges the tile through the top bench alone. The tile's own bench catches both (runs rows and resets), and the top never gives the tile such inputs: it writes rows 0 to 63 in order, with row 61 one cycle after row 60 and no element accepted in between, and no element reaches a tile in the last cycle of its reset. That was found by reading the RTL and by a port monitor on the seven top bench runs, and it is not proved.
 - The top's `signoff run --release` ends SIGNOFF FAIL on the misses above.
