@@ -110,6 +110,11 @@ Cells of the routed top (``13_route.odb``, by instance name and master):
 
 The repair stage inserted 1,863 hold buffers and global route 1 more. That is fewer than the 2,091 and 101 of run top-8, but still one for each 4.4 logic cells. Where they sit was not counted.
 
+Mutants
+-------
+
+The tile's release run catches 29 of 30 mutants and 19 of 20 in control, and the top's 30 of 30 and 19 of 20. At a release the tile is judged through the top bench alone. A separate ``signoff run signoff/bmm_tile.toml --only bench,mutants`` at commit b64edfc, on the same draw, caught all 30 and 20, with 24 (row 60's write also lands on row 61) caught by the tile bench's ``rows`` run and 96 (the array's element valid register without its reset) by its ``resets`` run. With each of the two planted, all seven top bench runs pass. A monitor on tile 0's ports during those runs, kept out of the repository, saw 72 writes of row 60, each followed by row 61 with no element between, and 23 ends of reset, none with an element in the last reset cycle, so the top gave the tile no input that shows either fault.
+
 Own checks
 ----------
 

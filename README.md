@@ -80,5 +80,5 @@ Open (each miss is a row of signoff/pending with its figure):
 - Clock pin slew at TT of 62.8 ps on one pclk register, u_regs.apb_pslverr_reg.
 - The tiles' registers land up to 62.1 ps after the top's register mean at SS (`make targets`), because the clock tree stage aligns them on placement estimates, and after routing the top's registers arrive 38 ps earlier than estimated.
 - Flat timing misses setup from store_data and hold in shift from scan_in[64], as the top does, and hold on one path into tile 1 at FF by 5.5 ps (row flat-timing of signoff/pending).
-- Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins, on RTL and both netlists. In the tile's release run two survive, 24 (row 60's write also lands on row 61) and 96 (the array's element valid register without its reset), because a release judges the tile through the top bench alone. The tile's own bench catches both (runs rows and resets), and the top never gives the tile such inputs: it writes rows 0 to 63 in order, with row 61 one cycle after row 60 and no element accepted in between, and no element reaches a tile in the last cycle of its reset. That was found by reading the RTL and by a port monitor on the seven top bench runs, and it is not proved.
+- Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins, on RTL and both netlists. In the tile's release run two survive, 24 (row 60's write also lands on row 61) and 96 (the array's element valid register without its reset), because a release judges the tile through the top bench alone. The tile's own bench catches both (runs rows and resets), and the top never gives the tile such inputs: it writes rows 0 to 63 in order, with row 61 one cycle after row 60 and no element accepted in between, and no element reaches a tile in the last cycle of its reset. That was found by reading the RTL and by a port monitor on the seven top bench runs (runs/release-1.rst), and it is not proved.
 - The top's `signoff run --release` ends SIGNOFF FAIL on the misses above.
