@@ -1,4 +1,5 @@
 source flow/tile/checks.tcl
+source flow/common/eco.tcl
 set build $::env(TILE_BUILD)
 read_db $build/12_route.odb
 read_corners
@@ -15,154 +16,33 @@ read_spef -corner ss $build/12_route.spef
 read_spef -corner ff $build/12_route.spef
 report_corners 12_eco_before
 
-# pins and placement as routed
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-proc cell_place {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-set routed_pins [dict create]
-foreach net [$block getNets] {
-    dict set routed_pins [$net getName] [net_pins $net]
-}
-set routed_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set routed_cells [$inst getName] [cell_place $inst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+eco_record_routed
 
-# slew, setup and hold on extracted wires, with only new and resized cells free to move
+# slew, setup and hold on extracted wires
 # No margin is given, because this extraction matches sign-off's on the tile and the routing stage
 # already kept its own margins. A tile that meets its limits thus keeps its wiring.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0 -setup_margin 0 -max_buffer_percent 5
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
+
+eco_legalize
 global_connect
 check_supplies
-
-# wires go only on nets whose pins changed or whose cells moved or were resized
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-        if {$changed} {
-            break
-        }
-        set inst [$iterm getInst]
-        set changed [expr {![dict exists $routed_cells [$inst getName]] || [dict get $routed_cells [$inst getName]] ne [cell_place $inst]}]
-    }
-    if {$changed} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend rerouted $net
-    }
-}
-puts "[llength $rerouted] nets to route again"
+set rerouted [eco_select_nets $reports/12_eco_nets.txt]
 global_route -end_incremental -congestion_report_file $reports/12_eco_congestion.rpt
-
-# The routed database keeps every net's guides, and detailed_route lays a new route along every guide
-# beside the wires that a net already has. Guides therefore stay only on the nets without wires.
-set held_guides [dict create]
-set held_wires [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    dict set held_guides [$net getName] $guides
-    dict set held_wires [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
-    $net clearGuides
-}
-
-# A pin without an access point (DRT-1231) stops the router, also on a net that kept its wires. Such a
-# net loses its wires, gets its routed guides back, and the route runs again.
-proc route_changed_nets {drc held_guides} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {![llength $pins]} {
-            error $message
-        }
-        set opened 0
-        foreach {line pin} $pins {
-            set iterm [$block findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "DRT-1231 names $pin, which is on no net"
-            }
-            set net [$iterm getNet]
-            if {[$net getWire] eq "NULL" || ![dict exists $held_guides [$net getName]]} {
-                continue
-            }
-            odb::dbWire_destroy [$net getWire]
-            foreach guide [dict get $held_guides [$net getName]] {
-                lassign $guide layer via_layer x0 y0 x1 y1 congested
-                odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-            }
-            incr opened
-        }
-        if {$opened == 0} {
-            error "DRT-1231 names only nets that are already routed again: $pins"
-        }
-        puts "attempt $attempt: $opened nets with a pin without access point routed again"
-    }
-    error "detailed_route still stops with DRT-1231 after four attempts"
-}
+eco_hold_guides
 
 set_routing_layers -signal M2-M6 -clock M4-M6
-if {[llength $rerouted]} {
-    route_changed_nets $reports/12_eco_drc.rpt $held_guides
-    set violations [drt::detailed_route_num_drvs]
+if {[dict size $rerouted]} {
+    set violations [eco_route $reports/12_eco_drc.rpt]
 } else {
     set violations 0
     close [open $reports/12_eco_drc.rpt w]
 }
 puts "routing violations $violations"
-
-# wires that the router changed on nets that kept theirs
-set moved 0
-dict for {name shape} $held_wires {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $shape} {
-        incr moved
-    }
-}
-puts "[dict size $held_wires] nets kept their wires, and the router changed $moved of them"
-
-# antennas after the reroute, repaired and routed again until clean
-for {set round 1} {[check_antennas -report_file $reports/12_eco_antenna.rpt] > 0} {incr round} {
-    if {$round > 3} {
-        utl::error FLW 17 "antenna violations remain after three repairs, see $reports/12_eco_antenna.rpt"
-    }
-    repair_antennas -iterations 5
-    detailed_route -output_drc $reports/12_eco_drc.rpt -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-}
+eco_count_moved
+set violations [eco_repair_antennas $reports/12_eco_antenna.rpt $reports/12_eco_drc.rpt $violations]
 
 write_db $build/12_eco.odb
 if {$violations > 0} {

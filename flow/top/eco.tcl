@@ -1,4 +1,5 @@
 source flow/top/checks.tcl
+source flow/common/eco.tcl
 set build $::env(TOP_BUILD)
 read_db $build/13_route.odb
 set ::clock_tree_built 1
@@ -99,25 +100,7 @@ set figures $reports/13_eco_figures.txt
 file delete $figures
 report_figures before $figures
 
-# pins and placement as routed
-# A threshold voltage swap keeps the cell's outline and pins, so it counts as no change.
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-proc cell_place {inst} {
-    list [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation] [$inst getOrient]
-}
-set routed_pins [dict create]
-foreach net [$block getNets] {
-    dict set routed_pins [$net getName] [net_pins $net]
-}
-set routed_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set routed_cells [$inst getName] [cell_place $inst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+eco_record_routed
 
 # slew and hold on extracted wires
 # Setup is repaired by threshold voltage swaps alone, whose cells keep footprint and pins, so their
@@ -130,204 +113,24 @@ read_mode shift
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 1
 read_mode func
 
-# New and resized cells are placed with a site free on either side, and every other routed cell stays
-# where it is. A free legalization pass moved 5,163 routed cells on run top-8 and put 5,059 nets on the list.
-set placed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $routed_cells $name] || [lindex [dict get $routed_cells $name] 0] ne [lindex [cell_place $inst] 0]} {
-        $inst setPlacementStatus PLACED
-        lappend placed [get_cells $name]
-    }
-}
-set_placement_padding -instances $placed -left 1 -right 1
-detailed_placement
-set_placement_padding -instances $placed -left 0 -right 0
-check_placement -verbose
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+eco_legalize
 global_connect
 check_supplies
-
-# wires go on nets whose pins changed or whose cells moved or were resized
-set rerouted [dict create]
-set changed_boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [cell_place $inst]} {
-        continue
-    }
-    lappend changed_boxes [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net])} {
-        dict set rerouted $name $net
-    }
-}
-set changed [dict size $rerouted]
-
-# Kept wires on M1 to M2 over a new or moved cell block its pin access, and the router leaves nets
-# without guides where they are. Such nets are routed again as well, with their routed guides.
-set bucket 5000
-set halo [[[lindex [$block getRows] 0] getSite] getWidth]
-set buckets [dict create]
-foreach box $changed_boxes {
-    set rect [list [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
-    for {set x [expr {[lindex $rect 0] / $bucket}]} {$x <= [lindex $rect 2] / $bucket} {incr x} {
-        for {set y [expr {[lindex $rect 1] / $bucket}]} {$y <= [lindex $rect 3] / $bucket} {incr y} {
-            dict lappend buckets $x,$y $rect
-        }
-    }
-}
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $rerouted [$net getName]]} {
-        continue
-    }
-    $paths begin [$net getWire]
-    set crossing 0
-    while {!$crossing && [$paths getNextPath $path]} {
-        while {!$crossing && [$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                set level [[$via getBottomLayer] getRoutingLevel]
-            } else {
-                set level [[$shape getTechLayer] getRoutingLevel]
-            }
-            if {$level > 2} {
-                continue
-            }
-            set x0 [$shape xMin]
-            set y0 [$shape yMin]
-            set x1 [$shape xMax]
-            set y1 [$shape yMax]
-            for {set x [expr {$x0 / $bucket}]} {!$crossing && $x <= $x1 / $bucket} {incr x} {
-                for {set y [expr {$y0 / $bucket}]} {!$crossing && $y <= $y1 / $bucket} {incr y} {
-                    if {![dict exists $buckets $x,$y]} {
-                        continue
-                    }
-                    foreach rect [dict get $buckets $x,$y] {
-                        if {$x0 < [lindex $rect 2] && [lindex $rect 0] < $x1 && $y0 < [lindex $rect 3] && [lindex $rect 1] < $y1} {
-                            set crossing 1
-                            break
-                        }
-                    }
-                }
-            }
-        }
-    }
-    if {$crossing} {
-        dict set rerouted [$net getName] $net
-    }
-}
-puts "$changed changed nets and [expr {[dict size $rerouted] - $changed}] nets over new or moved cells to route again"
-dict for {name net} $rerouted {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+set rerouted [eco_select_nets $reports/13_eco_nets.txt]
 global_route -end_incremental -congestion_report_file $reports/13_eco_congestion.rpt
-
-# The routed database keeps every net's guides, and detailed_route lays a new route along every guide
-# beside the wires that a net already has. Guides therefore stay only on the nets without wires.
-set held_guides [dict create]
-set held_wires [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    dict set held_guides [$net getName] $guides
-    dict set held_wires [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
-    $net clearGuides
-}
-
-# A pin without an access point (DRT-1231) stops the router, also on a net that kept its wires. Such a
-# net loses its wires, gets its routed guides back, and the route runs again.
-proc route_changed_nets {drc held_guides} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {![llength $pins]} {
-            error $message
-        }
-        set opened 0
-        foreach {line pin} $pins {
-            set iterm [$block findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "DRT-1231 names $pin, which is on no net"
-            }
-            set net [$iterm getNet]
-            if {[$net getWire] eq "NULL" || ![dict exists $held_guides [$net getName]]} {
-                continue
-            }
-            odb::dbWire_destroy [$net getWire]
-            foreach guide [dict get $held_guides [$net getName]] {
-                lassign $guide layer via_layer x0 y0 x1 y1 congested
-                odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-            }
-            incr opened
-        }
-        if {$opened == 0} {
-            error "DRT-1231 names only nets that are already routed again: $pins"
-        }
-        puts "attempt $attempt: $opened nets with a pin without access point routed again"
-    }
-    error "detailed_route still stops with DRT-1231 after four attempts"
-}
+eco_hold_guides
+write_db $build/13_eco_placed.odb
 
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
 if {[dict size $rerouted]} {
-    route_changed_nets $reports/13_eco_drc.rpt $held_guides
-    set violations [drt::detailed_route_num_drvs]
+    set violations [eco_route $reports/13_eco_drc.rpt]
 } else {
     set violations 0
     close [open $reports/13_eco_drc.rpt w]
 }
 puts "routing violations $violations"
-
-# wires that the router changed on nets that kept theirs
-set moved 0
-dict for {name shape} $held_wires {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $shape} {
-        incr moved
-    }
-}
-puts "[dict size $held_wires] nets kept their wires, and the router changed $moved of them"
-
-# antennas after the reroute, repaired and routed again until clean
-for {set round 1} {[check_antennas -report_file $reports/13_eco_antenna.rpt] > 0} {incr round} {
-    if {$round > 3} {
-        utl::error FLW 17 "antenna violations remain after three repairs, see $reports/13_eco_antenna.rpt"
-    }
-    repair_antennas -iterations 5
-    detailed_route -output_drc $reports/13_eco_drc.rpt -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-}
+eco_count_moved
+set violations [eco_repair_antennas $reports/13_eco_antenna.rpt $reports/13_eco_drc.rpt $violations]
 
 write_db $build/13_eco.odb
 if {$violations > 0} {

@@ -116,7 +116,7 @@ $(TOP_BUILD)/13_route.spef: flow/common/extract.tcl $(TOP_BUILD)/13_route.odb
 # the ECO also times the typical corner, where sign-off judges clock pin slew
 TOP_TT_LIBS     := $(call top_lib_stem,TT) $(call top_seq_libs,TT)
 TOP_TILE_LIB_TT ?= $(firstword $(wildcard build/bmm_tile/bmm_tile_typical.lib) $(TOP_BUILD)/stub/bmm_tile_typical.lib)
-$(TOP_BUILD)/13_eco.odb: flow/top/eco.tcl $(TOP_TIMING) $(TOP_TT_LIBS) $(TOP_BUILD)/13_route.odb $(TOP_BUILD)/13_route.spef
+$(TOP_BUILD)/13_eco.odb: flow/top/eco.tcl flow/common/eco.tcl $(TOP_TIMING) $(TOP_TT_LIBS) $(TOP_BUILD)/13_route.odb $(TOP_BUILD)/13_route.spef
 	$(call TOP_TIME,13_eco) env $(TOP_ENV) TOP_TT_LIBS="$(TOP_TT_LIBS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB_TT)" openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/13_eco.log flow/top/eco.tcl
 
 # The top's ECO route stalled at 842 violations on run top-5 (run top-eco-1), so fill reads the routed
