@@ -29,19 +29,17 @@ repair_timing -hold -hold_margin 0 -setup_margin 0 -max_buffer_percent 5
 eco_legalize
 global_connect
 check_supplies
-set rerouted [eco_select_nets $reports/12_eco_nets.txt]
+set changed [eco_changed_nets $reports/12_eco_nets.txt]
 global_route -end_incremental -congestion_report_file $reports/12_eco_congestion.rpt
-eco_hold_guides
 
 set_routing_layers -signal M2-M6 -clock M4-M6
-if {[dict size $rerouted]} {
+if {$changed} {
     set violations [eco_route $reports/12_eco_drc.rpt]
 } else {
     set violations 0
     close [open $reports/12_eco_drc.rpt w]
 }
 puts "routing violations $violations"
-eco_count_moved
 set violations [eco_repair_antennas $reports/12_eco_antenna.rpt $reports/12_eco_drc.rpt $violations]
 
 write_db $build/12_eco.odb

@@ -116,20 +116,18 @@ read_mode func
 eco_legalize
 global_connect
 check_supplies
-set rerouted [eco_select_nets $reports/13_eco_nets.txt]
+set changed [eco_changed_nets $reports/13_eco_nets.txt]
 global_route -end_incremental -congestion_report_file $reports/13_eco_congestion.rpt
-eco_hold_guides
 write_db $build/13_eco_placed.odb
 
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
-if {[dict size $rerouted]} {
+if {$changed} {
     set violations [eco_route $reports/13_eco_drc.rpt]
 } else {
     set violations 0
     close [open $reports/13_eco_drc.rpt w]
 }
 puts "routing violations $violations"
-eco_count_moved
 set violations [eco_repair_antennas $reports/13_eco_antenna.rpt $reports/13_eco_drc.rpt $violations]
 
 write_db $build/13_eco.odb
