@@ -7,11 +7,10 @@ set ::clock_tree_built 1
 read_constraints func
 source $::env(TILE_PLATFORM)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHLx* DLLx*}
-set block [ord::get_db_block]
 set reports $build/reports
 
-# The routed wires are extracted in a session of their own, because extract_parasitics rewrites every
-# net's wire without the router's patches, and the router then finds violations all along the kept wires.
+# The routed database is extracted in a session of its own, because extract_parasitics rewrites every
+# net's wire without the router's patches.
 read_spef -corner ss $build/12_route.spef
 read_spef -corner ff $build/12_route.spef
 report_corners 12_eco_before

@@ -3,7 +3,6 @@ source flow/common/eco.tcl
 set build $::env(TOP_BUILD)
 read_db $build/13_route.odb
 set ::clock_tree_built 1
-set block [ord::get_db_block]
 set reports $build/reports
 
 # slow, typical and fast corners, since sign-off judges clock pin slew at the typical one
@@ -91,8 +90,8 @@ proc report_figures {stage report} {
     puts [exec cat $report]
 }
 
-# The routed wires are extracted in a session of their own, because extract_parasitics rewrites every
-# net's wire without the router's patches, and the router then finds violations all along the kept wires.
+# The routed database is extracted in a session of its own, because extract_parasitics rewrites every
+# net's wire without the router's patches.
 foreach corner {ss tt ff} {
     read_spef -corner $corner $build/13_route.spef
 }
@@ -103,8 +102,7 @@ report_figures before $figures
 eco_record_routed
 
 # slew and hold on extracted wires
-# Setup is repaired by threshold voltage swaps alone, whose cells keep footprint and pins, so their
-# wires stay.
+# Setup is repaired by threshold voltage swaps alone, which keep every cell's footprint and pins.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100

@@ -119,8 +119,8 @@ TOP_TILE_LIB_TT ?= $(firstword $(wildcard build/bmm_tile/bmm_tile_typical.lib) $
 $(TOP_BUILD)/13_eco.odb: flow/top/eco.tcl flow/common/eco.tcl $(TOP_TIMING) $(TOP_TT_LIBS) $(TOP_BUILD)/13_route.odb $(TOP_BUILD)/13_route.spef
 	$(call TOP_TIME,13_eco) env $(TOP_ENV) TOP_TT_LIBS="$(TOP_TT_LIBS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB_TT)" openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/13_eco.log flow/top/eco.tcl
 
-# The top's ECO route stalled at 842 violations on run top-5 (run top-eco-1), so fill reads the routed
-# database and the ECO stays a stage of its own (make top-eco).
+# The ECO stays a stage of its own (make top-eco), and fill reads the routed database. Its full reroute
+# converged on run top-eco-2, but took an hour at 4 threads and left shift hold at FF short.
 $(TOP_BUILD)/14_fill.odb: flow/common/fill.tcl flow/top/checks.tcl $(TOP_BUILD)/13_route.odb
 	$(call TOP_TIME,14_fill) env FILL_CHECKS=flow/top/checks.tcl FILL_DB=$(TOP_BUILD)/13_route.odb \
 	FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L" \
