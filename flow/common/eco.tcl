@@ -86,8 +86,8 @@ proc eco_changed_nets {report} {
 }
 
 # Once anything changed, every signal net is routed again along its guides. A route that keeps the
-# other nets' wires must drop their guides, and the router then rips those wires up around the changed
-# nets with no guide to follow and does not converge (run top-eco-2).
+# other nets' wires must drop their guides, and the router then finds spacing violations on those wires
+# to the rails and pins but never routes them again, so it stalls (run top-eco-2).
 proc eco_route {drc} {
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
