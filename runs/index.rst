@@ -127,6 +127,17 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - 26,714
      - :doc:`top-eco-1`
+   * - top-eco-2
+     - 0463621
+     - ECO detailed route, 0 violations
+     - -5.7 (ECO's extraction, after)
+     - -5.7
+     - +6.3 (FF), -6.1 (shift FF)
+     - not run
+     - 0
+     - not reported
+     - not reported
+     - :doc:`top-eco-2`
    * - top-6
      - 3821bf2 to b8ec049
      - repair, two runs to global route
@@ -171,3 +182,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,635 (logic cells)
      - 16,510 and 8,198 taps
      - :doc:`release-1`
+   * - top-10
+     - 0463621 (ECO), 635409b (flow)
+     - sign-off (GDS) after the ECO
+     - -7.2
+     - -7.3
+     - +5.6 (FF), -0.6 (shift)
+     - 0
+     - 0
+     - 2,647 (logic cells)
+     - 16,674
+     - :doc:`top-10`

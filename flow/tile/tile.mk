@@ -104,7 +104,7 @@ $(TILE_BUILD)/12_route.spef: flow/common/extract.tcl $(TILE_BUILD)/12_route.odb
 	$(call TILE_TIME,12_extract) env EXTRACT_DB=$(TILE_BUILD)/12_route.odb EXTRACT_RULES=$(TILE_PLATFORM)/rcx_patterns.rules EXTRACT_SPEF=$@ \
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/12_extract.log flow/common/extract.tcl
 
-$(TILE_BUILD)/12_eco.odb: flow/tile/eco.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_SS_LIBS) $(TILE_FF_LIBS) $(TILE_BUILD)/12_route.odb $(TILE_BUILD)/12_route.spef
+$(TILE_BUILD)/12_eco.odb: flow/tile/eco.tcl flow/common/eco.tcl flow/tile/checks.tcl $(TILE_SDC) $(TILE_SS_LIBS) $(TILE_FF_LIBS) $(TILE_BUILD)/12_route.odb $(TILE_BUILD)/12_route.spef
 	$(call TILE_TIME,12_eco) $(TILE_OPENROAD) -log $(TILE_BUILD)/logs/12_eco.log flow/tile/eco.tcl
 
 # the SPEF is extracted from the written database, because extraction drops the router's patches

@@ -1,6 +1,8 @@
 TOP_BUILD    ?= build/bmm
 TOP_THREADS  ?= 4
 TOP_ROUTE_THREADS ?= 8
+# the ECO's full reroute gives another result at another thread count, and run top-10 used 4
+TOP_ECO_THREADS ?= 4
 TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 TOP_NLDM     := $(TOP_PLATFORM)/lib/NLDM
@@ -117,12 +119,11 @@ $(TOP_BUILD)/13_route.spef: flow/common/extract.tcl $(TOP_BUILD)/13_route.odb
 TOP_TT_LIBS     := $(call top_lib_stem,TT) $(call top_seq_libs,TT)
 TOP_TILE_LIB_TT ?= $(firstword $(wildcard build/bmm_tile/bmm_tile_typical.lib) $(TOP_BUILD)/stub/bmm_tile_typical.lib)
 $(TOP_BUILD)/13_eco.odb: flow/top/eco.tcl flow/common/eco.tcl $(TOP_TIMING) $(TOP_TT_LIBS) $(TOP_BUILD)/13_route.odb $(TOP_BUILD)/13_route.spef
-	$(call TOP_TIME,13_eco) env $(TOP_ENV) TOP_TT_LIBS="$(TOP_TT_LIBS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB_TT)" openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/13_eco.log flow/top/eco.tcl
+	$(call TOP_TIME,13_eco) env $(TOP_ENV) TOP_TT_LIBS="$(TOP_TT_LIBS) $(TOP_SRAM_LIB) $(TOP_TILE_LIB_TT)" openroad -no_init -exit -threads $(TOP_ECO_THREADS) -log $(TOP_BUILD)/logs/13_eco.log flow/top/eco.tcl
 
-# The ECO stays a stage of its own (make top-eco), and fill reads the routed database. Its full reroute
-# converged on run top-eco-2, but took an hour at 4 threads and left shift hold at FF short.
-$(TOP_BUILD)/14_fill.odb: flow/common/fill.tcl flow/top/checks.tcl $(TOP_BUILD)/13_route.odb
-	$(call TOP_TIME,14_fill) env FILL_CHECKS=flow/top/checks.tcl FILL_DB=$(TOP_BUILD)/13_route.odb \
+# fill reads the ECO's database
+$(TOP_BUILD)/14_fill.odb: flow/common/fill.tcl flow/top/checks.tcl $(TOP_BUILD)/13_eco.odb
+	$(call TOP_TIME,14_fill) env FILL_CHECKS=flow/top/checks.tcl FILL_DB=$(TOP_BUILD)/13_eco.odb \
 	FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L" \
 	FILL_REPORT=$(TOP_BUILD)/reports/14_fill_cells.txt FILL_OUT=$(basename $@) \
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/14_fill.log flow/common/fill.tcl

@@ -8,7 +8,7 @@ The routed top of run top-9, M2 to M7 drawn from its GDS: eight tiles in two row
 
 ## Status
 
-Release 1.0 is commit 635409b. One `make signoff` on a clean checkout at that commit, with build/ empty, built both levels to GDS (runs tile-4 and top-9, record runs/release-1.rst). Later commits add the records and documents, the `record` and `release` targets and an option of the layout picture script, and change no RTL, constraint or flow script.
+Release 1.0 is commit 635409b. One `make signoff` on a clean checkout at that commit, with build/ empty, built both levels to GDS (runs tile-4 and top-9, record runs/release-1.rst), and the table below gives its figures. The commits after it add the records and documents, the `record` and `release` targets and an option of the layout picture script, and then put the top's ECO stage into the chain to GDS (run top-eco-2). Run top-10 is the release top after that ECO, filled, streamed and signed off. It is the best routed database, and the open list below is at its figures. A clean `make signoff` with the ECO in the chain has not been run.
 
 The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS under `--release`. The top passes 27 checks; slack and clocks miss at a few ports and on one clock pin, so its `--release` run ends SIGNOFF FAIL. Every miss is listed in signoff/pending with its figure.
 
@@ -69,16 +69,16 @@ SRAM figures rest on the kit's typical-only SRAM model with 10% derates, and the
 
 ## Closed and open
 
-Closed: the specification, interface and review table (four reviews, the last of the far lanes' held flops and the clock leaves moved across an SRAM); the RTL of every unit, frozen at 42edb99; the testbench with its seven runs and the tile's own bench, passing under `signoff` on RTL and on both netlists of both levels; the exit benches (`make exit-tests`: the power cycle with the tiles' outputs and state unknown while off, and March C- with a stuck bit planted in one SRAM), passing on the final netlists; both levels from synthesis to GDS at full size in one `make signoff`; the tile with SIGNOFF PASS under `--release`; the top's IR drop, electrical limits, port register skew, placement, routing, DRC and LVS; the top's clock built as structure (root at the pin, tile branch, tool tree, balance pass); the far lanes' port flops held beside their pins; the flop swap, extraction, fill, stream and synthesis mapping scripts shared by both levels; the hand-off views (`make views`), integration notes, bump map and IR note in doc/; the team's own checks: the four-state simulation, the scan flush of every chain of both levels, the floorplan check, flat timing across the hierarchy and the target checks, each seen to fail once on a bad input.
+Closed: the specification, interface and review table (four reviews, the last of the far lanes' held flops and the clock leaves moved across an SRAM); the RTL of every unit, frozen at 42edb99; the testbench with its seven runs and the tile's own bench, passing under `signoff` on RTL and on both netlists of both levels; the exit benches (`make exit-tests`: the power cycle with the tiles' outputs and state unknown while off, and March C- with a stuck bit planted in one SRAM), passing on the final netlists; both levels from synthesis to GDS at full size in one `make signoff`; the tile with SIGNOFF PASS under `--release`; the top's IR drop, electrical limits, port register skew, placement, routing, DRC and LVS; the top's clock built as structure (root at the pin, tile branch, tool tree, balance pass); the far lanes' port flops held beside their pins; the flop swap, extraction, fill, stream and synthesis mapping scripts shared by both levels; the ECO stage in the chain to GDS at both levels, routing to 0 violations on the top (run top-eco-2) and repairing hold on extracted wires; the hand-off views (`make views`), integration notes, bump map and IR note in doc/; the team's own checks: the four-state simulation, the scan flush of every chain of both levels, the floorplan check, flat timing across the hierarchy and the target checks, each seen to fail once on a bad input.
 
-`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile beside the top's flow and then on the top, and runs the team's own checks. On this machine the tile took 57 minutes to GDS at 8 threads, the top 35 minutes, and each sign-off run 13 to 21 minutes. `signoff` refuses `--record` and `--release` in one run, so `make record` writes the figures of runs/signoff.csv and `make release` then runs the release bars, each on what `make signoff` built.
+`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile beside the top's flow and then on the top, and runs the team's own checks. On this machine the tile took 57 minutes to GDS at 8 threads, the top 35 minutes without its ECO, the top's ECO 64 minutes at 4 threads, and each sign-off run 13 to 21 minutes. `signoff` refuses `--record` and `--release` in one run, so `make record` writes the figures of runs/signoff.csv and `make release` then runs the release bars, each on what `make signoff` built.
 
-Open (each miss is a row of signoff/pending with its figure):
+Open (each miss is a row of signoff/pending with its figure, from run top-10):
 
-- Top ports: store_data misses setup at SS by 12.2 ps (2 endpoints) and hold at FF by 12.3 ps (13 endpoints) into the store's write data registers, and scan_in[64] misses hold in shift by up to 37.6 ps. The store's write clock reaches those registers 64 ps before the budgets' reference register at SS and 78 ps after it at FF, and the hold cells that meet the FF bound take 2.6 times as long at SS (runs/release-1.rst). Global route's repair leaves -8.7 ps of setup and -5.0 ps of hold on estimated wires, and nothing is repaired on extracted wires.
-- The top's ECO stage (`make top-eco`, run top-eco-1) routes only changed nets, but it has not been shown to converge on the top, so the top's fill reads the routed database. The tile's ECO stage is in its chain to GDS and leaves a tile that meets its limits as it is.
-- Clock pin slew at TT of 62.8 ps on one pclk register, u_regs.apb_pslverr_reg.
-- The tiles' registers land up to 62.1 ps after the top's register mean at SS (`make targets`), because the clock tree stage aligns them on placement estimates, and after routing the top's registers arrive 38 ps earlier than estimated.
-- Flat timing misses setup from store_data and hold in shift from scan_in[64], as the top does, and hold on one path into tile 1 at FF by 5.5 ps (row flat-timing of signoff/pending).
+- Top setup at SS misses by 7.2 ps from store_data into the store's write data registers (2 endpoints, 33.4 ps in flat timing). The store's write clock reaches those registers 64 ps before the budgets' reference register at SS and 78 ps after it at FF, and the hold cells that meet the FF bound take 2.6 times as long at SS (runs/release-1.rst). The ECO's threshold voltage swaps took the miss from 12.2 to 7.2 ps.
+- Shift hold at FF misses by 0.6 ps on one scan input of tile 7. Func hold is met at every corner after the ECO.
+- Clock pin slew at TT is 63.5 ps on 11 of the store's registers. The ECO routes every signal net again along its guides (run top-eco-2), and the clock wires moved with them, where run top-9 had one pin at 62.8 ps.
+- The tiles' registers land up to 62.2 ps after the top's register mean at SS (`make targets`), because the clock tree stage aligns them on placement estimates, and after routing the top's registers arrive 38 ps earlier than estimated. Estimates at global route are further off (runs/release-1.rst), so the alignment needs extracted wires.
+- The ECO takes an hour at 4 threads, which a clean `make signoff` now includes.
 - Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins, on RTL and both netlists. In the tile's release run two survive, 24 (row 60's write also lands on row 61) and 96 (the array's element valid register without its reset), because a release judges the tile through the top bench alone. The tile's own bench catches both (runs rows and resets), and the top never gives the tile such inputs: it writes rows 0 to 63 in order, with row 61 one cycle after row 60 and no element accepted in between, and no element reaches a tile in the last cycle of its reset. That was found by reading the RTL and by a port monitor on the seven top bench runs (runs/release-1.rst), and it is not proved.
-- The top's `signoff run --release` ends SIGNOFF FAIL on the misses above.
+- The top's `signoff run --release` ended SIGNOFF FAIL on run top-9's misses, and was not run on run top-10.
