@@ -8,6 +8,11 @@ This is what the chain now builds: fill reads the ECO's database, and the ECO ru
 Sign-off
 --------
 
+.. image:: pictures/top-10-routed.png
+   :width: 600
+
+The top after the ECO, M2 to M7 drawn from its GDS as in the release record. The ECO added 160 hold buffers and 6 slew buffers and routed every net again, so the picture differs from run top-9's only in detail.
+
 .. code-block:: text
 
    SIGNOFF FAIL bmm (not signed off): 27 passed; failed: record; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults
