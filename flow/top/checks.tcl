@@ -122,6 +122,22 @@ proc read_timing {mode} {
     set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 }
 
+# hold at both corners in func, then in shift, and back to func
+# Every stream input has a minimum delay of 0 and a flop beside its pin, so hold takes the kit's delay
+# cells, which the platform otherwise bars with the other xp cells; one does the work of several buffers.
+# The shift constraints time the hold from the scan inputs, which func holds at 0.
+proc repair_hold_func_shift {margin func_percent shift_percent} {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $margin -setup_margin 5 -max_buffer_percent $func_percent
+    unset_case_analysis [get_ports scan_in*]
+    set ::env(SIGNOFF_MODE) shift
+    read_sdc_strictly $::env(TOP_SDC)
+    repair_timing -hold -hold_margin $margin -setup_margin 5 -max_buffer_percent $shift_percent
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    set ::env(SIGNOFF_MODE) func
+    read_sdc_strictly $::env(TOP_SDC)
+}
+
 # clock arrivals at each corner: registers, SRAM pins, and each tile's pin plus the tile's own
 # insertion delay from its clock tree path arcs, which should land on the registers' mean
 proc tile_insertion {lib} {

@@ -17,19 +17,7 @@ set_case_analysis 0 $test_ports
 # routed estimates read the long lane and output nets about 100 ps slower than placement ones, hence
 # the setup margin
 repair_timing -setup -setup_margin 80 -repair_tns 100
-# Every stream input has a minimum delay of 0 and a flop beside its pin, so hold takes the kit's delay
-# cells, which the platform otherwise bars with the other xp cells; one does the work of several buffers.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 15 -setup_margin 5 -max_buffer_percent 25
-
-# hold from the scan inputs, which only the shift constraints time, then back to func
-unset_case_analysis [get_ports scan_in*]
-set ::env(SIGNOFF_MODE) shift
-read_sdc_strictly $::env(TOP_SDC)
-repair_timing -hold -hold_margin 15 -setup_margin 5 -max_buffer_percent 5
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-set ::env(SIGNOFF_MODE) func
-read_sdc_strictly $::env(TOP_SDC)
+repair_hold_func_shift 15 25 5
 
 # legal placement
 detailed_placement

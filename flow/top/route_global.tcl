@@ -22,15 +22,7 @@ unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
-unset_case_analysis [get_ports scan_in*]
-set ::env(SIGNOFF_MODE) shift
-read_sdc_strictly $::env(TOP_SDC)
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 2
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-set ::env(SIGNOFF_MODE) func
-read_sdc_strictly $::env(TOP_SDC)
+repair_hold_func_shift 10 10 2
 
 # The clock network stays where it was timed while the new buffers are legalized, and only the nets
 # that the repair touched are routed again. A full reroute moved other nets' wires and took back up to
@@ -60,15 +52,7 @@ legalize_and_reroute $build/reports/12_congestion_repair.rpt
 # hold again on the rerouted nets, in func and in shift
 estimate_parasitics -global_routing
 global_route -start_incremental
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
-unset_case_analysis [get_ports scan_in*]
-set ::env(SIGNOFF_MODE) shift
-read_sdc_strictly $::env(TOP_SDC)
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 1
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-set ::env(SIGNOFF_MODE) func
-read_sdc_strictly $::env(TOP_SDC)
+repair_hold_func_shift 10 5 1
 legalize_and_reroute $build/reports/12_congestion_hold.rpt
 
 check_placement -verbose
