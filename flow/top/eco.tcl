@@ -48,6 +48,24 @@ proc scan_input_hold {corner} {
     return [get_property [lindex $paths 0] slack]
 }
 
+# register clock pins and their slew at TT, where sign-off judges it
+proc clock_pin_slews {} {
+    set slews {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![get_property $pin is_register_clock]} {
+            continue
+        }
+        utl::redirectStringBegin
+        report_slews -scenes tt $pin
+        set text [utl::redirectStringEnd]
+        if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+            error "no typical slew at [get_full_name $pin]"
+        }
+        lappend slews [list [expr {max($rise, $fall)}] [get_full_name $pin] $pin]
+    }
+    return $slews
+}
+
 # timing and slew figures of the stage, one line each
 proc report_figures {stage report} {
     set file [open $report a]
@@ -70,22 +88,9 @@ proc report_figures {stage report} {
     set worst [expr {[llength $data_slews] ? [tcl::mathfunc::max {*}$data_slews] : 0}]
     puts $file [format "%s ss: %d pins over their slew limit, worst %.1f ps" $stage [llength $data_slews] $worst]
 
-    set clock_slews {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {![get_property $pin is_register_clock]} {
-            continue
-        }
-        utl::redirectStringBegin
-        report_slews -scenes tt $pin
-        set text [utl::redirectStringEnd]
-        if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
-            error "no typical slew at [get_full_name $pin]"
-        }
-        lappend clock_slews [list [expr {max($rise, $fall)}] [get_full_name $pin]]
-    }
-    set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
+    set clock_slews [lsort -real -decreasing -index 0 [clock_pin_slews]]
     set over [llength [lmap item $clock_slews {if {[lindex $item 0] > 60} {set item} else continue}]]
-    puts $file [format "%s tt: clock pin slew worst %.1f ps at %s, %d pins over 60 ps" $stage {*}[lindex $clock_slews 0] $over]
+    puts $file [format "%s tt: clock pin slew worst %.1f ps at %s, %d pins over 60 ps" $stage {*}[lrange [lindex $clock_slews 0] 0 1] $over]
 
     read_mode shift
     foreach corner {ss tt ff} {
@@ -184,7 +189,7 @@ proc align_tiles {} {
         set before [worst_offset $offsets]
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] -load_pins $loads \
             -location [lmap value [$first getLocation] {expr {$value / 1000.0}}] -buffer_name clkdelay_eco_$added
-        set stage [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+        set stage [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
         set offsets [tile_offsets]
         if {[worst_offset $offsets] >= $before} {
             # the stage made it worse: its loads go back to the net it came from
@@ -212,17 +217,9 @@ proc upsize_clock_leaves {limit} {
     set sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
     set gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
     set drivers [dict create]
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {![get_property $pin is_register_clock]} {
-            continue
-        }
-        utl::redirectStringBegin
-        report_slews -scenes tt $pin
-        set text [utl::redirectStringEnd]
-        if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
-            error "no typical slew at [get_full_name $pin]"
-        }
-        if {max($rise, $fall) <= $limit} {
+    foreach item [clock_pin_slews] {
+        lassign $item slew name pin
+        if {$slew <= $limit} {
             continue
         }
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
