@@ -277,6 +277,10 @@ proc trim_hold_buffers {setup_margin hold_margin} {
             set fits [dict keys $slow]
             foreach corner {ss tt ff} {
                 set hold [lindex [find_timing_paths -to $endpoint -path_delay min -scene $corner] 0]
+                if {$hold eq ""} {
+                    set fits {}
+                    break
+                }
                 set slack [get_property $hold slack]
                 set delays [buffer_delays $hold]
                 set fits [lmap name $fits {
@@ -287,7 +291,11 @@ proc trim_hold_buffers {setup_margin hold_margin} {
                 continue
             }
             set best [lindex [lsort -real -decreasing -index 0 [lmap name $fits {list [dict get $slow $name] $name}]] 0 1]
-            remove_buffers [list $best]
+            # remove_buffers with a name that matches nothing would strip every buffer
+            if {[[ord::get_db_block] findInst $best] eq "NULL"} {
+                error "no instance $best"
+            }
+            remove_buffers $best
             puts [format "hold buffer %s taken off %s (%.1f ps at SS)" $best [get_full_name $endpoint] [dict get $slow $best]]
             incr removed
             set done 1
@@ -300,6 +308,35 @@ proc trim_hold_buffers {setup_margin hold_margin} {
     puts "$removed hold buffers taken back from setup paths"
 }
 
+# scan input paths padded to a wider margin at their endpoints
+# After the reroute, a hold margin of 10 ps left the scan inputs 6.1 ps short at FF (run top-eco-2),
+# while the chains between flops kept theirs. The shift clock runs at 10 ns, so a buffer at each
+# endpoint that is still within 20 ps costs nothing.
+proc pad_scan_inputs {margin} {
+    set padded 0
+    for {set round 0} {$round < 4} {incr round} {
+        set endpoints [dict create]
+        foreach corner {ss tt ff} {
+            foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -scene $corner \
+                    -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+                set pin [get_property $path endpoint]
+                dict set endpoints [get_full_name $pin] $pin
+            }
+        }
+        if {![dict size $endpoints]} {
+            break
+        }
+        dict for {name pin} $endpoints {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list $x $y] -buffer_name hold_scan_$padded
+            incr padded
+        }
+    }
+    puts "$padded buffers on scan input paths within $margin ps of hold"
+}
+
 align_tiles
 upsize_clock_leaves 55
 
@@ -309,10 +346,9 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
-# the scan paths with a margin of 20 ps, since the shift clock runs at 10 ns: after the reroute a
-# margin of 10 left the scan inputs 6.1 ps short at FF (run top-eco-2)
 read_mode shift
-repair_timing -hold -hold_margin 20 -setup_margin 5 -max_buffer_percent 1
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 2
+pad_scan_inputs 20
 read_mode func
 trim_hold_buffers 10 10
 
