@@ -20,21 +20,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
 
 # OpenSTA passes no clock edge through an ICG whose enable is held at 1, so the shift constraints leave
 # the registers behind every clock gate untimed. Scan enable and test mode are therefore left free in
-# shift, and the scan flops' own scan enable pins are held at 1 instead, as sign-off's shift holds them:
-# hold from the scan inputs and along the chains is then timed, and the flops' data inputs are not.
-# Timing those padded the stream inputs for a mode that never uses them (run top-10).
-set ::scan_enables [lmap pin [get_pins -hierarchical */SE] {
-    expr {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}
-}]
+# shift: hold from the scan inputs is then timed, together with every functional path.
 proc read_mode {mode} {
     set ::env(SIGNOFF_MODE) $mode
     if {$mode eq "shift"} {
         unset_case_analysis [get_ports scan_in*]
         read_sdc_strictly $::env(TOP_SDC)
         unset_case_analysis [get_ports {scan_en test_mode}]
-        set_case_analysis 1 $::scan_enables
     } else {
-        unset_case_analysis $::scan_enables
         read_sdc_strictly $::env(TOP_SDC)
     }
 }
@@ -113,132 +106,65 @@ report_figures before $figures
 
 eco_record_routed
 
-# tiles and registers aligned on extracted wires
-# The tree stage aligns the tiles' registers with the top's on placement estimates, and the routed
-# top's registers then arrived 38 ps earlier than estimated, which left the tiles' registers +52.6 to
-# +62.2 ps from the top's register mean at SS and +29.1 to +35.6 ps at FF (run top-10). Delay stages
-# at the root of the register tree, after the tree stage's own, are added while each brings the worst
-# tile nearer the mean, SS and FF taken together; tiles that arrive early are reported and left as
-# they are. Arrivals are taken midway between early and late, as sign-off takes them: the derates are
-# 5% on every cell and net, so the late SS arrival over 1.05 and the early FF one over 0.95. A tile's
-# registers are taken at its late clock tree path arc, as at the tree stage.
-proc tile_offsets {} {
-    set insertion [dict create ss [lindex [tile_insertion [lindex $::env(TOP_SS_LIBS) end]] 1] \
-        ff [lindex [tile_insertion [lindex $::env(TOP_FF_LIBS) end]] 1]]
-    set registers {ss {} ff {}}
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {![get_property $pin is_register_clock]} {
-            continue
-        }
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] name] ne "clk"} {
-            continue
-        }
-        dict lappend registers ss [expr {[get_property $pin arrival_max_rise] / 1.05}]
-        dict lappend registers ff [expr {[get_property $pin arrival_min_rise] / 0.95}]
-    }
-    set offsets {}
-    foreach corner {ss ff} property {arrival_max_rise arrival_min_rise} scale {1.05 0.95} {
-        set values [dict get $registers $corner]
-        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-        foreach pin [get_pins u_tile*/clk] {
-            dict set offsets $corner [get_full_name $pin] \
-                [expr {[get_property $pin $property] / $scale + [dict get $insertion $corner] - $mean}]
-        }
-    }
-    return $offsets
-}
-proc worst_offset {offsets} {
-    set worst 0
-    dict for {corner pins} $offsets {
-        dict for {pin offset} $pins {
-            set worst [expr {max($worst, abs($offset))}]
-        }
-    }
-    return $worst
-}
-proc report_offsets {label offsets} {
-    dict for {corner pins} $offsets {
-        set values [dict values $pins]
-        puts [format "%s %s: tile registers %+.1f to %+.1f ps from the register mean" $label $corner \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-    }
-}
-proc align_tiles {} {
-    set block [ord::get_db_block]
-    set offsets [tile_offsets]
-    report_offsets "before alignment" $offsets
-    if {[tcl::mathop::+ {*}[dict values [dict get $offsets ss]]] < 0} {
-        puts "the tiles arrive early: the tile branch is left as the tree stage built it"
-        return
-    }
-    # the register side of the root: the first stage's output, a short net at the root, so that the
-    # new stage leaves the extracted wires of the long spans in place
-    set root_net [[[$block findInst clkbuf_port] findITerm Y] getNet]
-    set first {}
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_tiles"} {
-            set first [$iterm getInst]
-        }
-    }
-    for {set added 0} {$added < 6} {incr added} {
-        set net [[$first findITerm Y] getNet]
-        set loads [lmap iterm [$net getITerms] {
-            expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
-        }]
-        set before [worst_offset $offsets]
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] -load_pins $loads \
-            -location [lmap value [$first getLocation] {expr {$value / 1000.0}}] -buffer_name clkdelay_eco_$added
-        set stage [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
-        set offsets [tile_offsets]
-        if {[worst_offset $offsets] >= $before} {
-            # the stage made it worse: its loads go back to the net it came from
-            set stage_net [[$stage findITerm Y] getNet]
-            foreach pin $loads {
-                set iterm [sta::sta_to_db_pin $pin]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            odb::dbInst_destroy $stage
-            odb::dbNet_destroy $stage_net
-            set offsets [tile_offsets]
-            break
-        }
-        puts "delay stage [$stage getName] after [$first getName]"
-        set first $stage
-    }
-    report_offsets "after $added delay stages" $offsets
-}
-
 # drivers of clock pins near the typical corner's limit, one size up
 # Rerouting every net moves the clock wires too, and 11 store clock pins went from under 60 ps at TT
-# to 63.5 ps (run top-10), so a leaf over 55 ps on the routed wires gets the next size.
+# to 63.5 ps (run top-10), so a leaf over 55 ps on the routed wires gets the next size. A leaf whose
+# driver is already the largest buffer hands its slow pins to a second driver among them, fed from the
+# same parent, since a BUFx16f leaf of pclk still read 68.7 ps after the reroute (run top-eco-3).
 proc upsize_clock_leaves {limit} {
     set sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
     set gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
-    set drivers [dict create]
+    set block [ord::get_db_block]
+    set slow [dict create]
     foreach item [clock_pin_slews] {
         lassign $item slew name pin
         if {$slew <= $limit} {
             continue
         }
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        dict lappend slow [get_full_name [get_cells -of_objects $driver]] [sta::sta_to_db_pin $pin]
     }
     set resized 0
-    foreach name [dict keys $drivers] {
-        set inst [[ord::get_db_block] findInst $name]
+    set split 0
+    dict for {name iterms} $slow {
+        set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
-        foreach list [list $sizes $gates] {
-            set index [lsearch $list $master]
-            if {$index >= 0 && $index < [llength $list] - 1} {
-                $inst swapMaster [[ord::get_db] findMaster [lindex $list [expr {$index + 1}]]]
-                puts "clock leaf $name: $master to [lindex $list [expr {$index + 1}]]"
-                incr resized
+        set index [lsearch $sizes $master]
+        set list $sizes
+        if {$index < 0} {
+            set index [lsearch $gates $master]
+            set list $gates
+        }
+        if {$index >= 0 && $index < [llength $list] - 1} {
+            set larger [lindex $list [expr {$index + 1}]]
+            $inst swapMaster [[ord::get_db] findMaster $larger]
+            puts "clock leaf $name: $master to $larger"
+            incr resized
+        } elseif {$master eq [lindex $sizes end]} {
+            set x 0
+            set y 0
+            foreach iterm $iterms {
+                set box [$iterm getBBox]
+                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
             }
+            set count [llength $iterms]
+            set parent [[$inst findITerm A] getNet]
+            set leaf [odb::dbNet_create $block clkbuf_eco_leaf_[incr split]_net]
+            $leaf setSigType CLOCK
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] clkbuf_eco_leaf_$split]
+            $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $leaf
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            puts "clock leaf $name: $count pins to clkbuf_eco_leaf_$split"
         }
     }
-    puts "$resized of [dict size $drivers] clock leaf drivers over $limit ps at TT upsized"
+    puts "$resized clock leaf drivers over $limit ps at TT upsized, $split split"
 }
 
 # hold buffers taken back from the slow corner's worst setup paths where every corner's hold allows
@@ -337,7 +263,6 @@ proc pad_scan_inputs {margin} {
     puts "$padded buffers on scan input paths within $margin ps of hold"
 }
 
-align_tiles
 upsize_clock_leaves 55
 
 # slew and hold on extracted wires
