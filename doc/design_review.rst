@@ -1,7 +1,7 @@
 Likasi-BMM design review
 ========================
 
-The plan in the Likasi-BMM specification was reviewed against the requirements by working concrete cases through it. Each finding below is a fault shown by its failing case, and the fix given is the one now in the RTL, constraints or flow. Rows R2-1 to R2-4 are from the second review of the plan, after the command crossings and the power sequencer had changed, and rows R3-1 to R3-8 from the third, of the top's clock structure and the stream registers held at the west edge. R3-4 is left out, because it held only if the port budgets counted from the clock port, and they count from the register mean. Rows R4-1 to R4-4 are from the fourth review, of the far lanes' E1 and E7 flops held west of the SRAM row and of the clock leaves given new drivers across an SRAM. The band of stream registers was later dropped for routing congestion (run top-6). The tests and runs in the last column are planned. Which of them exist and pass is recorded in the Status section of the Likasi-BMM readme.
+The plan in the Likasi-BMM specification was reviewed against the requirements by working concrete cases through it. Each finding below is a fault shown by its failing case, and the fix given is the one now in the RTL, constraints or flow. Rows R2-1 to R2-4 are from the second review of the plan, after the command crossings and the power sequencer had changed, and rows R3-1 to R3-8 from the third, of the top's clock structure and the stream registers held at the west edge. R3-4 is left out, because it held only if the port budgets counted from the clock port, and they count from the register mean. Rows R4-1 to R4-4 are from the fourth review, of the far lanes' E1 and E7 flops held west of the SRAM row and of the clock leaves given new drivers across an SRAM. Rows R5-1 to R5-7 are from the fifth review, of delay stages added to the top's register tree after routing to bring the tiles' registers within the 50 ps window. The step was tried in run top-eco-3 and is not in the flow, so most of its rows end in the text of the specification. The band of stream registers was later dropped for routing congestion (run top-6). The tests and runs in the last column are planned. Which of them exist and pass is recorded in the Status section of the Likasi-BMM readme.
 
 .. list-table::
    :header-rows: 1
@@ -136,4 +136,39 @@ The plan in the Likasi-BMM specification was reviewed against the requirements b
      - The text said the cross-die wire runs from E1 to E2, but E2 stands about one third along the spine, inside the span of the held far-lane flops, and the pipeline table still put E1 and E7 at the west end.
      - low
      - Corrected. The far lanes' port nets end within about 140 um of the west edge, the rest runs between lane flops, and the pipeline table gives the far lanes' place.
+     - specification text
+   * - R5-1
+     - The specification gave the tile clock window two ways. One reading put every tile arc between -50 and 0 ps of the top's mean, which leaves 1 ps of freedom for arcs that span 49 ps, while the tiles already differ by 8.4 ps at SS.
+     - medium
+     - One rule, in the specification and in ``make targets``: the tile's register mean within 50 ps of the top's register mean at SS and at FF.
+     - ``make targets``
+   * - R5-2
+     - The alignment steered the tile pins plus the late arc, while the budgets count from the tile's register mean, which lies 15.3 ps after the late arc at SS. With the mean as the aim, the same rule would have added a third stage.
+     - medium
+     - The specification gives the gap at SS and FF. The step is not in the flow.
+     - specification text, run top-eco-3
+   * - R5-3
+     - A BUFx12f stage adds about 20 ps at SS and 10 ps at FF, while the offsets to correct were nearly equal at both corners (+31.0 to +39.5 and +33.6 to +39.4 ps on the ECO's estimate), so no whole number of stages brings both corners near zero.
+     - medium
+     - Stated in the specification. The step is not in the flow.
+     - specification text, run top-eco-3
+   * - R5-4
+     - The specification said that each tile input is driven from a top flop a few um away, but the broadcast load inputs come from the sequencer's register at the spine centre, about 215 um from the outer tiles' pins, and fan out to eight tiles.
+     - medium
+     - Text corrected. The path keeps the 300 ps input budget, and the top's sign-off times it.
+     - top sign-off slack (setup into ``load_data`` +334 ps at SS in run top-10)
+   * - R5-5
+     - Delaying the top's registers after routing takes hold margin from the tile outputs into E6, whose budget gives no minimum output time.
+     - low
+     - The step is not in the flow. Had it been, it came ahead of the ECO's hold repair.
+     - top sign-off slack (hold from ``result_data`` +25.5 ps at FF in run top-10)
+   * - R5-6
+     - A clock change after routing moves the port reference, and a fixed latency in the constraints or the views would then be stale.
+     - low
+     - None needed. The constraints take the reference register from the layout in every timing session, and the views and integration notes are written from the final layout.
+     - top sign-off slack, ``make views``
+   * - R5-7
+     - The text put the new stages after the root's own, which could be read as ahead of the split between the register tree and the tile branch, where they would shift nothing.
+     - low
+     - The specification names the place, between the root buffer and the register tree.
      - specification text

@@ -342,20 +342,22 @@ All 221 tile signal pins (148 inputs, 73 outputs) are on the south edge on M5, e
 
 The top is 373.72 x 234.86 um, a ratio of 1.59. Its width is a 9.98 um margin on the west, four 83.43 um tiles and three 9.98 um channels (9.98 + 333.72 + 29.93, with 0.08 um left at the east edge), so the tiles stand at a 93.41 um pitch. Its height is two tile rows and the 68 um spine (166.86 + 68). The outline was fixed at RTL freeze from the tile as built. Tiles 0 to 3 form the north row from west to east, placed R0 at the north edge, and tiles 4 to 7 the south row, placed MX at the south edge, so every tile's pins face the spine. Tile origins are on the M5 track grid so that the mirrored copies keep their pins on track.
 
-The spine holds the store, the sequencer, the staging and the clamps. Each SRAM (16.72 x 42 um) has all its signal pins on one 42 um edge on M4, so it stands upright, and the four stand in one row on the spine's centre line. S0 and S1 face each other across a 10 um gap (MY and R0), and so do S2 and S3. Each gap holds its pair's write, read select and hold buffers, and the sequencer and broadcast register sit in the 13 um between the pairs. The row is 4 x 16.72 + 2 x 10 + 13 = 99.9 um long and is centred on the tile columns. The spine height is the SRAM's 42 um plus a 13 um strip above and below it (42 + 2 x 13 = 68 um). Each strip carries the two eastern lanes of its row past the SRAM row, 260 signals against 270 M4 and 203 M6 tracks. M6 over the macros adds 656 tracks, so the lanes of both rows use about a third of the horizontal M4 and M6 tracks there. The strips are held to 50% placement density. Lane stages, clamps and output stages sit in the spine along each tile's pin edge, and each tile input is driven from a top flop a few um away.
+The spine holds the store, the sequencer, the staging and the clamps. Each SRAM (16.72 x 42 um) has all its signal pins on one 42 um edge on M4, so it stands upright, and the four stand in one row on the spine's centre line. S0 and S1 face each other across a 10 um gap (MY and R0), and so do S2 and S3. Each gap holds its pair's write, read select and hold buffers, and the sequencer and broadcast register sit in the 13 um between the pairs. The row is 4 x 16.72 + 2 x 10 + 13 = 99.9 um long and is centred on the tile columns. The spine height is the SRAM's 42 um plus a 13 um strip above and below it (42 + 2 x 13 = 68 um). Each strip carries the two eastern lanes of its row past the SRAM row, 260 signals against 270 M4 and 203 M6 tracks. M6 over the macros adds 656 tracks, so the lanes of both rows use about a third of the horizontal M4 and M6 tracks there. The strips are held to 50% placement density. Lane stages, clamps and output stages sit in the spine along each tile's pin edge, and each lane input of a tile is driven from a top flop a few um away. The broadcast load inputs come from the sequencer's register at the spine centre, up to about 215 um from the outer tiles' pins.
 
 The 1,046 stream pins (526 inputs and 520 outputs) are on the west edge of the spine, inputs on M4 and outputs on M6, over the 67 um between 0.5 um margins. That span has 1,396 M4 and 1,047 M6 tracks. With a free track beside each pin it gives 698 input slots and 523 output slots, 1,221 in all, which leaves 3 output slots spare. North lanes are in the north half, south lanes in the south half and the command pins between them. The nearest tile's lane is outermost, so each lane leaves the bundle without crossing another. E1 and E7 of the near lanes (0, 1, 2, 4, 5 and 6) are placed by the tool between the pins and their tile. Holding every lane's E1 and E7 in a band along the west edge was tried and left the global route 3,080 overflows at placement against 451 without it, because it crowded the strips past the SRAM row (run top-6). The far lanes (3 and 7) are held there, because the tool put their E1 and E7 beside their tiles, and the port path then crossed the die (435 ps from the pin, 44.9 ps short at SS in run top-8). Their 256 flops stand in 16 columns at a 2.16 um pitch from x = 104.5 um, west of the SRAM row, with each stage in four rows that each have two free rows above them, starting level with the lane's lowest pin. Their port nets then end within about 140 um of the west edge, and the rest of the way to the far tile runs between lane flops (E2, E3 and E6). The lane valid flops of E1 and E7 are left to the tool, which placed those of lanes 3 and 7 within 60 um of the west edge in run top-9, beside the lane accept logic. The core reset enters in the south centre channel and reaches every lane stage and tile. That reset has a 350 ps budget, so that 620 ps remain for its fanout across the die after the 30 ps setup uncertainty.
 
 The other 306 pins are on the south edge and enter through the gaps between the south-row tiles, alternating between M7 and M3. The store write, APB, power handshake, ``clk`` and ``rst_n`` (162 pins) use the centre channel, the scan ports of tiles 0, 1, 4 and 5 and of tiles 2, 3, 6 and 7 (64 pins each) use the two other channels, and ``scan_en``, ``test_mode`` and the top chains (16 pins) use the 10 um west margin. The centre channel's 7.6 um between the tile halos holds 118 M7 and 211 M3 tracks for 81 pins on each layer. M3 pins keep 0.08 um clear of the columns of vias that join the M2 rails to the M5 straps, because the lowest rail's via pad lies 13 nm above the pin, which leaves 168 M3 tracks in the centre channel. Above an 8 um strip of port buffers along the south edge, global placement keeps every channel nearly empty (5% density), because channel logic draws its current through the channel's few VDD straps from the spine. The top routes on M1 to M7 and crosses the tiles on M7 only. M8 and M9 carry power.
 
-The top's clock tree reaches each tile's ``clk`` pin earlier than the top's own flops by the tile's insertion delay at each corner, because the lane inputs are driven from top flops only a few um away. The tile's budgets count from the mean edge at its registers, which then lies within 50 ps of the top's register mean. The late end of the tile's arcs is aimed at the top's mean, the most that the 50 ps window allows, since the arcs span 49 ps. The tile's input minimum of 60 ps does not cover the on-chip variation of the unshared clock paths by itself (about 37 ps at SS on about 370 ps each side), so the top's hold repair adds delay on the tile inputs that need it, and flat timing across the hierarchy checks the result.
+The top's clock tree reaches each tile's ``clk`` pin earlier than the top's own flops by the tile's insertion delay at each corner, because the lane inputs are driven from top flops only a few um away. The tile's budgets count from the mean edge at its registers, which must lie within 50 ps of the top's register mean at SS and at FF. The tree aims the late end of the tile's clock tree arcs at the top's mean, because the tile's register mean lies near that end. The tile's input minimum of 60 ps does not cover the on-chip variation of the unshared clock paths by itself (about 37 ps at SS on about 370 ps each side), so the top's hold repair adds delay on the tile inputs that need it, and flat timing across the hierarchy checks the result.
 
 The tree is built from a root at the pin in four steps, so that its shape follows the floorplan and not the placement.
 
 - Root. ``clk`` enters in the south centre channel, and a BUFx12f beside the pin drives both the register tree and the tile branch, so the port's driver sees only a few um of wire.
 - Tile branch. A BUFx12f at the spine's centre feeds one BUFx12f for the west and one for the east pair of tile columns, and each of those a BUFx8 between the clock gates of a column's two tiles, which face each other across the spine. The gates (ICGx4, because an ICGx1 left 140 ps of slew on the tile pin at SS) stand beside their tiles' ``clk`` pins, so the eight branches have equal length.
 - Register tree. The tool builds it with its latency balancing across the clock gates, leaves of at most 12 registers within 30 um and buffers every 60 um on long spans. Each SRAM's clock pin gets a leaf buffer of its own beside the pin, fed from the parent of the nearest ungated register's leaf, so that the SRAM can be balanced apart. A leaf driver whose pins see more than 70 ps of slew at SS on placement estimates is upsized to BUFx16f, or its leaf is split in two, and a lone far register gets a BUFx4 beside it. A leaf whose driver lies across an SRAM from the centroid of its registers gets a new driver among them, because the route around the macro made such leaves two to three times as long as their pin spread (85 ps of slew at TT on the sequencer's broadcast registers in run top-8). The SRAM leaves keep their driver, which already stands at the pin.
-- Balance. Every leaf whose registers arrive more than 10 ps before the 95th percentile of the arrivals at SS gets BUFx4 stages ahead of its driver until it meets that target. A register's clock pin is always driven by a leaf driver, never by one of these delay stages. BUFx12f stages ahead of the tile branch's centre buffer or ahead of the register tree's root then bring the tile pins plus the late end of the tile's clock tree arcs within 12 ps of the register mean at SS. The tile's registers sit near that late end (mean 290 ps against arcs of 225 to 274 ps at SS in its own sign-off).
+- Balance. Every leaf whose registers arrive more than 10 ps before the 95th percentile of the arrivals at SS gets BUFx4 stages ahead of its driver until it meets that target. A register's clock pin is always driven by a leaf driver, never by one of these delay stages. BUFx12f stages ahead of the tile branch's centre buffer or ahead of the register tree's root then bring the tile pins plus the late end of the tile's clock tree arcs within 12 ps of the register mean at SS. The tile's own sign-off puts its register mean 15.3 ps after the late arc at SS (284.5 against 269.2 ps) and 0.4 ps before it at FF (148.6 against 149.0 ps). The mean can lie beyond the arcs because that sign-off drives the tile's ``clk`` through a BUFx2, while the views are written from an ideal edge at the pin.
+
+The balance is set on placement estimates, which read the register tree 38 ps late at SS. The routed tiles' registers therefore land +52.6 to +62.2 ps from the top's register mean at SS and +29.1 to +35.6 ps at FF (run top-10), outside the 50 ps window at SS. Two BUFx12f stages added after routing, between the root buffer and the register tree, brought the estimate within the window at both corners (about 20 ps at SS and 10 ps at FF each), but they moved the port reference register 13 ps more than the store's write clock and left the store data inputs 76.6 ps short of setup at SS (run top-eco-3), so the step is not in the flow.
 
 Power grid and bumps
 --------------------
