@@ -138,6 +138,17 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - not reported
      - :doc:`top-eco-2`
+   * - top-eco-3
+     - 11fabce
+     - ECO detailed route, 0 violations
+     - -67.0 (ECO's extraction, after)
+     - -234.6
+     - -0.2 (FF), -6.4 (shift FF)
+     - not run
+     - 0
+     - not reported
+     - not reported
+     - :doc:`top-eco-3`
    * - top-6
      - 3821bf2 to b8ec049
      - repair, two runs to global route
