@@ -116,6 +116,17 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 4,121
      - 26,264 and 1,118 taps
      - :doc:`release-1`
+   * - tile-5
+     - 11fabce to 13ad31f
+     - sign-off (GDS), run tile-4 built again
+     - +90.7
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 4,121
+     - 26,264
+     - :doc:`release-2`
    * - top-eco-1
      - 007d191
      - ECO detailed route, stalled at 842 violations
@@ -149,6 +160,17 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - not reported
      - :doc:`top-eco-3`
+   * - top-eco-4
+     - 13ad31f and a trial step
+     - ECO detailed route, 0 violations
+     - -98.0 (ECO's extraction, after)
+     - -313.5
+     - +9.9 (FF), +8.3 (shift FF)
+     - not run
+     - 0
+     - not reported
+     - not reported
+     - :doc:`top-eco-4`
    * - top-6
      - 3821bf2 to b8ec049
      - repair, two runs to global route
@@ -204,3 +226,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,647 (logic cells)
      - 16,674
      - :doc:`top-10`
+   * - top-11
+     - 11fabce to 13ad31f
+     - sign-off (GDS) after the ECO
+     - -12.0
+     - -19.8
+     - +0.5 (FF), -0.1 (FF, tiles off), +0.5 (shift)
+     - 0
+     - 0
+     - 2,650 (logic cells)
+     - 16,713
+     - :doc:`release-2`

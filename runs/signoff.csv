@@ -3,19 +3,19 @@ bmm,bench_latency_cycles,7
 bmm,bench_stream_end_ns,3381
 bmm,bench_stream_start_ns,1372
 bmm,bench_throughput_gbps,512
-bmm,cell_area_um2,2646.96
+bmm,cell_area_um2,2650.1
 bmm,core_area_um2,87575.6
 bmm,die_area_um2,87771.9
 bmm,excepted_endpoints,452
 bmm,exceptions,18
-bmm,hold_slack_ns,-0.000565
-bmm,max_delays_ns,9.12121
+bmm,hold_slack_ns,-5.5e-05
+bmm,max_delays_ns,9.12206
 bmm,period_ns,1
-bmm,power_mw,81.6855
-bmm,setup_slack_ns,-0.008257
+bmm,power_mw,81.6954
+bmm,setup_slack_ns,-0.014395
 bmm,synth_cells,8827
 bmm,timed_endpoints,22060
-bmm,wire_length_um,379094
+bmm,wire_length_um,379131
 bmm_tile,bench_latency_cycles,7
 bmm_tile,bench_stream_end_ns,3381
 bmm_tile,bench_stream_start_ns,1372

@@ -2,47 +2,47 @@
 
 The bit-matrix multiply unit of a vector processor. It multiplies 64-bit elements by a stationary 64x64 bit matrix over GF(2). Eight identical tiles on a switched supply (VDD_BMM) each serve one lane. The top level holds a store of 16 matrices in four 256x64 SRAMs, the load sequencer, lane staging with output clamps, an APB register block with the power sequencer, and a March C- memory BIST. The kit is ASAP7 and the clock is 1.0 GHz at SS.
 
-<img src="runs/pictures/top-9-routed.png" width="480" alt="routed top, run top-9">
+<img src="runs/pictures/top-11-routed.png" width="480" alt="routed top, run top-11">
 
-The routed top of run top-9, M2 to M7 drawn from its GDS: eight tiles in two rows either side of the spine, whose wiring carries the lanes, the store and the sequencer. The SRAMs have no layout in the kit and show as gaps in the spine's wiring.
+The routed top of run top-11, M2 to M7 drawn from its GDS: eight tiles in two rows either side of the spine, whose wiring carries the lanes, the store and the sequencer. The SRAMs have no layout in the kit and show as gaps in the spine's wiring.
 
 ## Status
 
-Release 1.0 is commit 635409b. One `make signoff` on a clean checkout at that commit, with build/ empty, built both levels to GDS (runs tile-4 and top-9, record runs/release-1.rst), and the table below gives its figures. The commits after it add the records and documents, the `record` and `release` targets and an option of the layout picture script, and then put the top's ECO stage into the chain to GDS (run top-eco-2). Run top-10 is the release top after that ECO, filled, streamed and signed off. It is the best routed database, and the open list below is at its figures. A clean `make signoff` with the ECO in the chain has not been run.
+Release 2 is commit 13ad31f. One `make signoff` on a clean clone, with build/ empty, built both levels to GDS with the top's ECO in the chain (runs tile-5 and top-11, record runs/release-2.rst), and the table below gives its figures. The clone was started at commit 11fabce and brought to 13ad31f before the top's ECO stage, and the two differ only in the ECO's script, which no earlier stage reads. Release 1.0 (commit 635409b, runs tile-4 and top-9, runs/release-1.rst) is the build before the ECO joined the chain.
 
-The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS under `--release`. The top passes 27 checks; slack and clocks miss at a few ports and on one clock pin, so its `--release` run ends SIGNOFF FAIL. Every miss is listed in signoff/pending with its figure.
+The design is not signed off. `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS under `--release`. The top passes 28 checks and ends SIGNOFF OPEN, because slack misses at four store inputs and clock slew on seven of the store's clock pins. Every miss is listed in signoff/pending with its figure.
 
 RTL freeze is declared at commit 42edb99. Later RTL changes need a reason from a report, a review or a failing test.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 512 Gb/s | 512 Gb/s (bench_throughput_gbps) | top-9, 635409b |
-| latency | at most 7 cycles | 7 cycles (bench_latency_cycles) | top-9, 635409b |
-| tile instances | about 23,000 | 21,188 cells at synthesis, 26,264 placed and routed and 1,118 taps | tile-4, 635409b |
-| top own instances | about 12,000 | 8,827 cells at synthesis, 16,510 placed and routed and 8,198 taps | top-9, 635409b |
-| tile utilization | 52% | 52.9% at the floorplan | tile-4, make targets |
-| top aspect ratio | about 1.6:1 | 373.72 x 234.86 um, 1.59:1 | top-9, make top-check |
-| scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 525 | tile-4, top-9, make top-check |
-| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 under `--release` (30 of 30 and 20 of 20 with the tile's own bench) | top-9, tile-4 |
-| coverage | 90% of lines and branches | top 99.5% of lines and branches; tile 100% | top-9, tile-4 |
-| gate-level bench | every run on the synthesized and final netlists | passes at both levels | tile-4, top-9 |
-| power cycle and BIST on the final netlists | pass | 12 of 12 steps (make exit-tests), stuck bit reported in SRAM 2 only | top-9 |
-| SLVT share | at most 28% | 0% of instances | top-9, make targets |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS bmm_tile, 28 checks, with `--release` | tile-4, 635409b |
-| tile timing | met at SS and FF | setup +90.7 ps at SS, hold +7.2 ps at FF | tile-4 |
-| top sign-off | SIGNOFF PASS | 27 checks pass; slack and clocks miss | top-9, 635409b |
-| top setup at SS | met | -12.2 ps from store_data (2 endpoints); outputs +37.9 ps | top-9 |
-| top hold | met at every corner | func +30.4 ps SS, +10.1 ps TT, -12.3 ps FF (13 endpoints, store_data); shift -37.6 ps SS, -30.0 ps FF (scan_in[64]) | top-9 |
-| port register skew | 50 ps of the mean | 38.0 ps at SS, none over (55.6 ps in run top-8) | top-9 |
-| clock pin slew at TT | at most 60 ps | 62.8 ps on 1 pin, u_regs.apb_pslverr_reg (84.9 ps on 9 pins in top-8) | top-9 |
-| data slew at SS | at most 320 ps | 309 ps, none over (337 ps on 12 pins in top-8) | top-9 |
-| tile registers against the top's register mean | 50 ps | +53.6 to +62.1 ps at SS, +29.9 to +35.6 ps at FF | top-9, tile-4, make targets |
-| static IR drop at the workload, top | 2.1% of each rail | VDD 1.29%, VDD_BMM 0.99%, VSS 1.18% | top-9 |
-| static IR drop at the workload, tile | 0.3% of each rail | VDD 0.18%, VSS 0.15% | tile-4 |
-| IR drop summed over the levels at 1.25 x the workload | 3% per rail | VDD 1.62%, VDD_BMM 1.46%, VSS 1.66% | top-9, tile-4, make targets |
-| flat timing | met at SS and FF | setup -39.8 ps at SS from store_data; hold -5.5 ps at FF into tile 1 (1 path), -19.0 ps in shift from scan_in[64]; inside the tiles +7.2 ps at FF | top-9, make flat-timing |
-| power | about 80 mW estimated | 81.6 mW at the workload, with each SRAM at 6.35 mW (the specified 3.5 mW added to its Liberty power) | top-9 |
-| DRC, LVS | clean | clean at both levels (the deck on a sample of windows) | tile-4, top-9 |
+| throughput | 512 Gb/s | 512 Gb/s (bench_throughput_gbps) | top-11 |
+| latency | at most 7 cycles | 7 cycles (bench_latency_cycles) | top-11 |
+| tile instances | about 23,000 | 21,188 cells at synthesis, 26,264 placed and routed and 1,118 taps | tile-5 |
+| top own instances | about 12,000 | 8,827 cells at synthesis, 16,713 placed and routed (sign-off's count, taps aside) | top-11 |
+| tile utilization | 52% | 52.9% at the floorplan | tile-5, make targets |
+| top aspect ratio | about 1.6:1 | 373.72 x 234.86 um, 1.59:1 | top-11, make top-check |
+| scan chains | at most 600 flops | tile 8 chains, longest 538; top 7 chains, longest 525 | tile-5, top-11, make top-check |
+| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 under `--release` (30 of 30 and 20 of 20 with the tile's own bench) | top-11, tile-5 |
+| coverage | 90% of lines and branches | top 99.5% of lines and branches; tile 100% | top-11, tile-5 |
+| gate-level bench | every run on the synthesized and final netlists | passes at both levels | tile-5, top-11 |
+| power cycle and BIST on the final netlists | pass | 12 of 12 steps (make exit-tests), stuck bit reported in SRAM 2 only | top-11 |
+| SLVT share | at most 28% | 0% of instances | top-11, make targets |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS bmm_tile, 28 checks, with `--release` | tile-5 |
+| tile timing | met at SS and FF | setup +90.7 ps at SS, hold +7.2 ps at FF | tile-5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; slack and clocks miss | top-11 |
+| top setup at SS | met | -12.0 ps from store_data (4 endpoints), -14.4 ps with the tiles off; outputs +38.7 ps | top-11 |
+| top hold | met at every corner | func and shift +31.2 ps SS, +17.8 ps TT, +0.5 ps FF; -0.1 ps at FF with the tiles off (1 endpoint, store_data[28]) | top-11 |
+| port register skew | 50 ps of the mean | 38.2 ps at SS, none over | top-11 |
+| clock pin slew at TT | at most 60 ps | 62.4 ps on 7 of the store's pins | top-11 |
+| data slew at SS | at most 320 ps | 287 ps, none over | top-11 |
+| tile registers against the top's register mean | 50 ps | +50.9 to +62.1 ps at SS, +27.7 to +35.6 ps at FF | top-11, tile-5, make targets |
+| static IR drop at the workload, top | 2.1% of each rail | VDD 1.39%, VDD_BMM 0.99%, VSS 1.18% | top-11 |
+| static IR drop at the workload, tile | 0.3% of each rail | VDD 0.18%, VSS 0.15% | tile-5 |
+| IR drop summed over the levels at 1.25 x the workload | 3% per rail | VDD 1.74%, VDD_BMM 1.46%, VSS 1.66% | top-11, tile-5, make targets |
+| flat timing | met at SS and FF | setup -38.4 ps at SS from store_data (24 endpoints); hold met in func and shift, +1.5 ps at FF, inside the tiles +7.2 ps at FF | top-11, make flat-timing |
+| power | about 80 mW estimated | 81.7 mW at the workload, with each SRAM at 6.35 mW (the specified 3.5 mW added to its Liberty power) | top-11 |
+| DRC, LVS | clean | clean at both levels (the deck on a sample of windows) | tile-5, top-11 |
 
 SRAM figures rest on the kit's typical-only SRAM model with 10% derates, and the SRAM has no layout in the kit, so its cells are empty in the top's GDS. Runs and their records are in runs/index.rst.
 
@@ -69,16 +69,14 @@ SRAM figures rest on the kit's typical-only SRAM model with 10% derates, and the
 
 ## Closed and open
 
-Closed: the specification, interface and review table (four reviews, the last of the far lanes' held flops and the clock leaves moved across an SRAM); the RTL of every unit, frozen at 42edb99; the testbench with its seven runs and the tile's own bench, passing under `signoff` on RTL and on both netlists of both levels; the exit benches (`make exit-tests`: the power cycle with the tiles' outputs and state unknown while off, and March C- with a stuck bit planted in one SRAM), passing on the final netlists; both levels from synthesis to GDS at full size in one `make signoff`; the tile with SIGNOFF PASS under `--release`; the top's IR drop, electrical limits, port register skew, placement, routing, DRC and LVS; the top's clock built as structure (root at the pin, tile branch, tool tree, balance pass); the far lanes' port flops held beside their pins; the flop swap, extraction, fill, stream and synthesis mapping scripts shared by both levels; the ECO stage in the chain to GDS at both levels, routing to 0 violations on the top (run top-eco-2) and repairing hold on extracted wires; the hand-off views (`make views`), integration notes, bump map and IR note in doc/; the team's own checks: the four-state simulation, the scan flush of every chain of both levels, the floorplan check, flat timing across the hierarchy and the target checks, each seen to fail once on a bad input.
+Closed: the specification, interface and review table (five reviews, the last of delay stages added to the top's clock after routing, which were then left out); the RTL of every unit, frozen at 42edb99; the testbench with its seven runs and the tile's own bench, passing under `signoff` on RTL and on both netlists of both levels; the exit benches (`make exit-tests`: the power cycle with the tiles' outputs and state unknown while off, and March C- with a stuck bit planted in one SRAM), passing on the final netlists; both levels from synthesis to GDS at full size in one `make signoff`, with the top's ECO in the chain; the tile with SIGNOFF PASS under `--release`; the top's IR drop, electrical limits, port register skew, placement, routing, DRC and LVS; the top's clock built as structure (root at the pin, tile branch, tool tree, balance pass); the far lanes' port flops held beside their pins; the flop swap, extraction, fill, stream and synthesis mapping scripts shared by both levels; the ECO stage in the chain to GDS at both levels, routing to 0 violations on the top and repairing hold on extracted wires, with shift hold met at every corner (run top-11); the hand-off views (`make views`), integration notes, bump map and IR note in doc/; the team's own checks: the four-state simulation, the scan flush of every chain of both levels, the floorplan check, flat timing across the hierarchy and the target checks, each seen to fail once on a bad input.
 
-`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile beside the top's flow and then on the top, and runs the team's own checks. On this machine the tile took 57 minutes to GDS at 8 threads, the top 35 minutes without its ECO, the top's ECO 64 minutes at 4 threads, and each sign-off run 13 to 21 minutes. `signoff` refuses `--record` and `--release` in one run, so `make record` writes the figures of runs/signoff.csv and `make release` then runs the release bars, each on what `make signoff` built.
+`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile beside the top's flow and then on the top, and runs the team's own checks. On this machine, in run release-2, the tile took 64 minutes to GDS at 8 threads, the top 43 minutes without its ECO, the top's ECO 64 minutes at 4 threads, and each sign-off run 13 to 21 minutes. `signoff` refuses `--record` and `--release` in one run, so `make record` writes the figures of runs/signoff.csv and `make release` then runs the release bars, each on what `make signoff` built.
 
-Open (each miss is a row of signoff/pending with its figure, from run top-10):
+Open (each miss is a row of signoff/pending with its figure, from run top-11):
 
-- Top setup at SS misses by 7.2 ps from store_data into the store's write data registers (2 endpoints, 33.4 ps in flat timing). The store's write clock reaches those registers 64 ps before the budgets' reference register at SS and 78 ps after it at FF, and the hold cells that meet the FF bound take 2.6 times as long at SS (runs/release-1.rst). The ECO's threshold voltage swaps took the miss from 12.2 to 7.2 ps.
-- Shift hold at FF misses by 0.6 ps on one scan input of tile 7. Func hold is met at every corner after the ECO.
-- Clock pin slew at TT is 63.5 ps on 11 of the store's registers. The ECO routes every signal net again along its guides (run top-eco-2), and the clock wires moved with them, where run top-9 had one pin at 62.8 ps.
-- The tiles' registers land up to 62.2 ps after the top's register mean at SS (`make targets`), because the clock tree stage aligns them on placement estimates, and after routing the top's registers arrive 38 ps earlier than estimated. Estimates at global route are further off (runs/release-1.rst), so the alignment needs extracted wires.
-- The ECO takes an hour at 4 threads, which a clean `make signoff` now includes.
-- Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins, on RTL and both netlists. In the tile's release run two survive, 24 (row 60's write also lands on row 61) and 96 (the array's element valid register without its reset), because a release judges the tile through the top bench alone. The tile's own bench catches both (runs rows and resets), and the top never gives the tile such inputs: it writes rows 0 to 63 in order, with row 61 one cycle after row 60 and no element accepted in between, and no element reaches a tile in the last cycle of its reset. That was found by reading the RTL and by a port monitor on the seven top bench runs (runs/release-1.rst), and it is not proved.
+- Top setup at SS misses by 12.0 ps from store_data into the store's write data registers (4 endpoints, 14.4 ps with the tiles off, 38.4 ps in flat timing), and hold with the tiles off misses by 0.1 ps at FF on one of them. The store's write clock reaches those registers early at SS and late at FF against the budgets' reference register, so the inputs need hold delay at FF that costs more than twice as much at SS. The ECO's hold rounds judge each new buffer on a net without parasitics, and on these long nets the routed buffers give far more delay than estimated (run top-eco-3). A trial that instead swapped the input buffers on these paths for slower ones, which keeps their extracted wires, met hold but left those weak cells driving the long nets (454.8 ps of slew, run top-eco-4), so it is not in the chain.
+- Clock pin slew at TT is 62.4 ps on 7 of the store's registers. The ECO sized their leaf up to BUFx16f, and the reroute of every signal net moved the clock wires with it.
+- The tiles' registers land up to 62.1 ps after the top's register mean at SS (`make targets`), because the clock tree stage aligns them on placement estimates, and the routed top's registers arrive 38 ps earlier than estimated. Delay stages added on the routed wires met the window at SS and FF but cost the store data inputs 76.6 ps of setup (run top-eco-3), so they are not in the chain.
+- Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins, on RTL and both netlists. With that mutant in the RTL, the exit bench's power test fails at once (the tile clock pins rise while `power_request` and `power_good` are low); the top's ports show no difference, since the clamps hold the tile outputs and the tiles are reset again before isolation is released, which was argued from the RTL and not proved. The exit bench's clock check does not cover the isolate state, where both handshake signals are high but the specification still stops the tile clocks, and the exit tests are not in CI. In the tile's release run two survive, 24 (row 60's write also lands on row 61) and 96 (the array's element valid register without its reset), because a release judges the tile through the top bench alone. The tile's own bench catches both (runs rows and resets), and the top never gives the tile such inputs: it writes rows 0 to 63 in order, with row 61 one cycle after row 60 and no element accepted in between, and no element reaches a tile in the last cycle of its reset. That was found by reading the RTL and by a port monitor on the seven top bench runs (runs/release-1.rst), and it is not proved.
 - The top's `signoff run --release` ended SIGNOFF FAIL on run top-9's misses, and was not run on run top-10.
