@@ -26,7 +26,13 @@ The routed top drawn from its GDS, M2 to M7, as in the release-1 record.
    SIGNOFF PASS bmm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF OPEN bmm (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults
 
-The first line is the tile's ``--release`` run and the second the top's run inside ``make signoff``. The top's misses:
+The first line is the tile's ``--release`` run and the second the top's run inside ``make signoff``. The top's recording run then passed 27 checks with slack and clocks open, and its release run that followed ended as below, since a release counts an open item as failed. Its record check passed.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bmm (not signed off): 28 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The top's misses:
 
 .. code-block:: text
 

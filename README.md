@@ -79,4 +79,4 @@ Open (each miss is a row of signoff/pending with its figure, from run top-11):
 - Clock pin slew at TT is 62.4 ps on 7 of the store's registers. The ECO sized their leaf up to BUFx16f, and the reroute of every signal net moved the clock wires with it.
 - The tiles' registers land up to 62.1 ps after the top's register mean at SS (`make targets`), because the clock tree stage aligns them on placement estimates, and the routed top's registers arrive 38 ps earlier than estimated. Delay stages added on the routed wires met the window at SS and FF but cost the store data inputs 76.6 ps of setup (run top-eco-3), so they are not in the chain.
 - Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins, on RTL and both netlists. With that mutant in the RTL, the exit bench's power test fails at once (the tile clock pins rise while `power_request` and `power_good` are low); the top's ports show no difference, since the clamps hold the tile outputs and the tiles are reset again before isolation is released, which was argued from the RTL and not proved. The exit bench's clock check does not cover the isolate state, where both handshake signals are high but the specification still stops the tile clocks, and the exit tests are not in CI. In the tile's release run two survive, 24 (row 60's write also lands on row 61) and 96 (the array's element valid register without its reset), because a release judges the tile through the top bench alone. The tile's own bench catches both (runs rows and resets), and the top never gives the tile such inputs: it writes rows 0 to 63 in order, with row 61 one cycle after row 60 and no element accepted in between, and no element reaches a tile in the last cycle of its reset. That was found by reading the RTL and by a port monitor on the seven top bench runs (runs/release-1.rst), and it is not proved.
-- The top's `signoff run --release` ended SIGNOFF FAIL on run top-9's misses, and was not run on run top-10.
+- The top's `signoff run --release` on release 2 ends SIGNOFF FAIL, 28 passed, on the slack and clock misses above, which a release counts as failed. Its record check passed against the figures that `make record` wrote.
