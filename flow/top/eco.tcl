@@ -109,8 +109,9 @@ eco_record_routed
 # drivers of clock pins near the typical corner's limit, one size up
 # Rerouting every net moves the clock wires too, and 11 store clock pins went from under 60 ps at TT
 # to 63.5 ps (run top-10), so a leaf over 55 ps on the routed wires gets the next size. A leaf whose
-# driver is already the largest buffer hands its slow pins to a second driver among them, fed from the
-# same parent, since a BUFx16f leaf of pclk still read 68.7 ps after the reroute (run top-eco-3).
+# driver is already BUFx12f or larger hands its slow pins to a second driver among them, fed from the
+# same parent, since there the wire sets the slew: a BUFx16f leaf of pclk still read 68.7 ps after the
+# reroute (run top-eco-3), and the store's leaf sized from BUFx12f to BUFx16f still read 62.4 ps (run top-11).
 proc upsize_clock_leaves {limit} {
     set sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
     set gates {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
@@ -135,12 +136,12 @@ proc upsize_clock_leaves {limit} {
             set index [lsearch $gates $master]
             set list $gates
         }
-        if {$index >= 0 && $index < [llength $list] - 1} {
+        if {$index >= 0 && $index < [llength $list] - 1 && $master ni {BUFx12f_ASAP7_75t_R}} {
             set larger [lindex $list [expr {$index + 1}]]
             $inst swapMaster [[ord::get_db] findMaster $larger]
             puts "clock leaf $name: $master to $larger"
             incr resized
-        } elseif {$master eq [lindex $sizes end]} {
+        } elseif {$master in {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}} {
             set x 0
             set y 0
             foreach iterm $iterms {
@@ -263,6 +264,136 @@ proc pad_scan_inputs {margin} {
     puts "$padded buffers on scan input paths within $margin ps of hold"
 }
 
+# hold delay placed at the endpoint, judged on the routed wires
+# repair_timing -hold places its buffer at the driver, where it then drives the long net, and judges it
+# on a net without parasitics: on the store inputs the routed buffers gave far more delay than estimated,
+# and store_data[32] lost its setup at SS (run top-11). A buffer next to the endpoint drives only a short
+# net, and the long net keeps its routed wire. Each endpoint under the hold margin at any corner, in func
+# or shift, gets one, the fastest of the candidates that meets hold in both, as long as func setup keeps
+# its margin at SS. The slacks come from before the buffer, on extracted wires, and only the buffer's own
+# delay from after it. Endpoints that only shift times are left to the shift round.
+proc worst_path {pin delay corner} {
+    lindex [find_timing_paths -to $pin -path_delay $delay -scene $corner] 0
+}
+proc cell_delay {path name} {
+    set previous {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set time [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output" && [get_full_name [get_cells -of_objects $pin]] eq $name} {
+            return [expr {$time - $previous}]
+        }
+        set previous $time
+    }
+    error "no cell $name on the path to [get_full_name [get_property $path endpoint]]"
+}
+proc hold_slacks {margin} {
+    set pins [dict create]
+    foreach corner {ss tt ff} {
+        foreach path [find_timing_paths -path_delay min -scene $corner -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {![$pin is_top_level_port]} {
+                dict set pins [get_full_name $pin] $pin
+            }
+        }
+    }
+    set slacks [dict create]
+    dict for {name pin} $pins {
+        foreach corner {ss tt ff} {
+            set path [worst_path $pin min $corner]
+            if {$path ne ""} {
+                dict set slacks $name $corner [get_property $path slack]
+            }
+        }
+        dict set slacks $name pin $pin
+    }
+    return $slacks
+}
+proc pad_hold_endpoints {hold_margin setup_margin shift} {
+    set candidates {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    set block [ord::get_db_block]
+    set endpoints [hold_slacks $hold_margin]
+    dict for {name slacks} $shift {
+        set pin [dict get $slacks pin]
+        if {[worst_path $pin max ss] eq ""} {
+            continue
+        }
+        foreach corner {ss tt ff} {
+            set path [worst_path $pin min $corner]
+            if {$path ne ""} {
+                dict set endpoints $name $corner [get_property $path slack]
+            }
+        }
+        dict set endpoints $name pin $pin
+        dict for {corner slack} $slacks {
+            if {$corner ne "pin" && (![dict exists $endpoints $name $corner] || $slack < [dict get $endpoints $name $corner])} {
+                dict set endpoints $name $corner $slack
+            }
+        }
+    }
+
+    set padded 0
+    set short 0
+    set skipped 0
+    dict for {name hold} $endpoints {
+        set pin [dict get $hold pin]
+        set path [worst_path $pin max ss]
+        if {$path eq ""} {
+            continue
+        }
+        set setup [get_property $path slack]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        set buffer pad_hold_$padded
+        insert_buffer -buffer_cell [lindex $candidates 0] -load_pins $pin -location $location -buffer_name $buffer
+        set inst [$block findInst $buffer]
+        set kept {}
+        set met 0
+        foreach master $candidates {
+            if {[[$inst getMaster] getName] ne $master} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            }
+            if {$setup - [cell_delay [worst_path $pin max ss] $buffer] < $setup_margin} {
+                break
+            }
+            set kept $master
+            set met 1
+            foreach corner {ss tt ff} {
+                if {![dict exists $hold $corner]} {
+                    continue
+                }
+                set early [dict get $hold $corner]
+                if {$early < $hold_margin && $early + [cell_delay [worst_path $pin min $corner] $buffer] < $hold_margin} {
+                    set met 0
+                }
+            }
+            if {$met} {
+                break
+            }
+        }
+        if {$kept eq ""} {
+            # remove_buffers with a name that matches nothing would strip every buffer
+            if {[$block findInst $buffer] eq "NULL"} {
+                error "no instance $buffer"
+            }
+            remove_buffers $buffer
+            puts [format "%s: no hold buffer fits %.1f ps of setup at SS" $name $setup]
+            incr skipped
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $kept} {
+            $inst swapMaster [[ord::get_db] findMaster $kept]
+        }
+        if {!$met} {
+            incr short
+        }
+        puts [format "%s: %s, hold %s ps at SS TT FF and setup %.1f ps at SS before" $name $kept \
+            [join [lmap corner {ss tt ff} {expr {[dict exists $hold $corner] ? [format %.1f [dict get $hold $corner]] : "-"}}]] $setup]
+        incr padded
+    }
+    puts "$padded endpoints padded within $hold_margin ps of hold, $short of them still short, $skipped left for lack of setup"
+}
+
 upsize_clock_leaves 55
 
 # slew and hold on extracted wires
@@ -270,6 +401,10 @@ upsize_clock_leaves 55
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100
+read_mode shift
+set shift_slacks [hold_slacks 10]
+read_mode func
+pad_hold_endpoints 10 10 $shift_slacks
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
 read_mode shift
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 2
