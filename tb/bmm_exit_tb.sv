@@ -22,7 +22,10 @@ module bmm_exit_tb;
   localparam logic [63:0] MISR_GOOD = 64'h5555275527272041;
 
   localparam int OFF = 0;
+  localparam int WAIT_GOOD = 1;
+  localparam int RESET = 2;
   localparam int ON = 3;
+  localparam int ISOLATE = 4;
 
   // ports
   logic         clk = 1'b0;
@@ -93,7 +96,6 @@ module bmm_exit_tb;
   int results_checked = 0;
   int cases_checked = 0;
   int off_samples = 0;
-  int tile_edges_on = 0;
 
   task automatic fail(input string message);
     failures++;
@@ -238,21 +240,89 @@ module bmm_exit_tb;
   end
 `endif
 
-  // tile clock stopped and inputs held while the request or the supply is down
+  function automatic string state_name(input logic [2:0] state);
+    case (state)
+      OFF: return "OFF";
+      WAIT_GOOD: return "WAIT_GOOD";
+      RESET: return "RESET";
+      ON: return "ON";
+      ISOLATE: return "ISOLATE";
+      default: return $sformatf("code %b", state);
+    endcase
+  endfunction
+
+  // sequencer state by hierarchical reference, because no port tells RESET from WAIT_GOOD and ISOLATE. The
+  // netlists keep the register's name, and its flops hold the state inverted on QN.
+  logic [2:0] sequencer_state;
+
+`ifdef EXIT_NETLIST
+  assign sequencer_state = ~{dut.\u_power.state[2]_reg .QN, dut.\u_power.state[1]_reg .QN,
+                             dut.\u_power.state[0]_reg .QN};
+`else
+  assign sequencer_state = dut.u_power.state;
+`endif
+
+  // tile clock against the sequencer state
+  // The gate enable changes on the same edge as the state, so the edge that ends a cycle in RESET or ON clocks
+  // the tiles and the edge that ends a cycle in OFF, WAIT_GOOD or ISOLATE must not. Each edge is judged at the
+  // next falling edge of clk against the state sampled in the middle of the cycle that it ends.
+  logic [2:0] cycle_state;
+  int         tile_rises [LANES];
+  int         clock_checks [5];
+  logic [7:0] tile_rose;
+  logic [7:0] tile_must;
+
+  initial
+    for (int state = 0; state < 5; state++)
+      clock_checks[state] = 0;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_tile_rise
+    initial
+      tile_rises[k] = 0;
+
+    always @(posedge tile_clk[k])
+      tile_rises[k]++;
+  end
+
+  always @(tile_clk)
+    if (checking && $isunknown(tile_clk))
+      fail($sformatf("tile clk pins are %b", tile_clk));
+
+  always @(negedge clk) begin
+    if (checking) begin
+      if (cycle_state > ISOLATE || $isunknown(cycle_state))
+        fail($sformatf("sequencer state is %b", cycle_state));
+      else begin
+        for (int k = 0; k < LANES; k++) begin
+          tile_rose[k] = tile_rises[k] != 0;
+          if (tile_rises[k] > 1)
+            fail($sformatf("tile %0d clk pin rises %0d times in one cycle", k, tile_rises[k]));
+        end
+        tile_must = {LANES{cycle_state == RESET || cycle_state == ON}};
+        if (tile_rose !== tile_must)
+          fail($sformatf("tile clk pins %b rose at the edge that ends a cycle in %s, expected %b", tile_rose,
+                         state_name(cycle_state), tile_must));
+        clock_checks[cycle_state]++;
+      end
+    end
+    for (int k = 0; k < LANES; k++)
+      tile_rises[k] = 0;
+    cycle_state = sequencer_state;
+  end
+
+  // state key against power_request and the tile resets
+  always @(negedge clk)
+    if (checking && sequencer_state <= ISOLATE) begin
+      if (power_request !== (sequencer_state != OFF))
+        fail($sformatf("power_request is %b in %s", power_request, state_name(sequencer_state)));
+      if (tile_rst_n !== {LANES{sequencer_state == ON}})
+        fail($sformatf("tile rst_n pins are %b in %s", tile_rst_n, state_name(sequencer_state)));
+    end
+
+  // tile inputs held while the request or the supply is down
   logic supply_down;
 
   assign supply_down = power_request === 1'b0 || power_good === 1'b0;
-
-  always @(tile_clk)
-    if (checking) begin
-      if ($isunknown(tile_clk))
-        fail($sformatf("tile clk pins are %b", tile_clk));
-      else if (tile_clk != 8'h00 && supply_down)
-        fail($sformatf("tile clk pins %b rise while power_request is %b and power_good %b", tile_clk,
-                       power_request, power_good));
-      else if (tile_clk != 8'h00)
-        tile_edges_on++;
-    end
 
   always @(negedge clk)
     if (checking && supply_down)
@@ -711,8 +781,14 @@ module bmm_exit_tb;
 
     if (power_cycles != 3)
       fail($sformatf("%0d power cycles, expected 3", power_cycles));
-    if (off_samples == 0 || tile_edges_on == 0)
-      fail("no sample with the tiles off, or no tile clock edge with them on");
+    if (off_samples == 0)
+      fail("no sample with the tiles off");
+    $display("tile clock: edges checked in OFF %0d, WAIT_GOOD %0d, RESET %0d, ON %0d, ISOLATE %0d",
+             clock_checks[OFF], clock_checks[WAIT_GOOD], clock_checks[RESET], clock_checks[ON],
+             clock_checks[ISOLATE]);
+    for (int state = 0; state < 5; state++)
+      if (clock_checks[state] == 0)
+        fail($sformatf("no tile clock edge checked at the end of a cycle in %s", state_name(state[2:0])));
   endtask
 
   // run: memory BIST, with the tiles off
