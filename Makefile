@@ -5,7 +5,7 @@ RTL := rtl/bmm_pkg.sv $(filter-out rtl/bmm_pkg.sv,$(wildcard rtl/*.sv))
 
 .PHONY: ci signoff model-check rtl-elaborate limits-check bench-check tile-early top-early record release
 
-CI_STEPS := model-check rtl-elaborate limits-check bench-check tile-place tile-early top-place top-early top-check fourstate scan-sim-tile
+CI_STEPS := model-check rtl-elaborate limits-check bench-check tile-place tile-early top-place top-early top-check fourstate exit-rtl scan-sim-tile
 
 ci: $(CI_STEPS)
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
