@@ -168,73 +168,6 @@ proc upsize_clock_leaves {limit} {
     puts "$resized clock leaf drivers over $limit ps at TT upsized, $split split"
 }
 
-# hold buffers taken back from the slow corner's worst setup paths where every corner's hold allows
-# The hold rounds of the earlier stages and of this one each add buffers on the stream inputs by their
-# own estimates, and the store's write data then carried up to 48.7 ps of spare hold at FF while its
-# setup missed by 7.2 ps at SS (store_data[6], run top-10). A repair buffer of the hold rounds on a
-# failing path is removed while the endpoint keeps the hold margin at SS, TT and FF after losing that
-# buffer's delay, the slowest first, until setup has the margin.
-proc buffer_delays {path} {
-    set delays [dict create]
-    set previous {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set time [get_property $point arrival]
-        if {$previous ne "" && [get_property $pin direction] eq "output"} {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {[llength $cell] && [string match hold* [get_full_name $cell]]} {
-                dict set delays [get_full_name $cell] [expr {$time - $previous}]
-            }
-        }
-        set previous $time
-    }
-    return $delays
-}
-proc trim_hold_buffers {setup_margin hold_margin} {
-    set removed 0
-    for {set round 0} {$round < 200} {incr round} {
-        set paths [find_timing_paths -path_delay max -scene ss -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1]
-        set done 0
-        foreach path $paths {
-            set endpoint [get_property $path endpoint]
-            set slow [buffer_delays $path]
-            if {![dict size $slow]} {
-                continue
-            }
-            set fits [dict keys $slow]
-            foreach corner {ss tt ff} {
-                set hold [lindex [find_timing_paths -to $endpoint -path_delay min -scene $corner] 0]
-                if {$hold eq ""} {
-                    set fits {}
-                    break
-                }
-                set slack [get_property $hold slack]
-                set delays [buffer_delays $hold]
-                set fits [lmap name $fits {
-                    expr {[dict exists $delays $name] && $slack - [dict get $delays $name] >= $hold_margin ? $name : [continue]}
-                }]
-            }
-            if {![llength $fits]} {
-                continue
-            }
-            set best [lindex [lsort -real -decreasing -index 0 [lmap name $fits {list [dict get $slow $name] $name}]] 0 1]
-            # remove_buffers with a name that matches nothing would strip every buffer
-            if {[[ord::get_db_block] findInst $best] eq "NULL"} {
-                error "no instance $best"
-            }
-            remove_buffers $best
-            puts [format "hold buffer %s taken off %s (%.1f ps at SS)" $best [get_full_name $endpoint] [dict get $slow $best]]
-            incr removed
-            set done 1
-            break
-        }
-        if {!$done} {
-            break
-        }
-    }
-    puts "$removed hold buffers taken back from setup paths"
-}
-
 # scan input paths padded to a wider margin at their endpoints
 # After the reroute, a hold margin of 10 ps left the scan inputs 6.1 ps short at FF (run top-eco-2),
 # while the chains between flops kept theirs. The shift clock runs at 10 ns, so a buffer at each
@@ -344,9 +277,9 @@ proc pad_hold_endpoints {hold_margin setup_margin shift} {
         set setup [get_property $path slack]
         set box [[sta::sta_to_db_pin $pin] getBBox]
         set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-        set buffer pad_hold_$padded
-        insert_buffer -buffer_cell [lindex $candidates 0] -load_pins $pin -location $location -buffer_name $buffer
-        set inst [$block findInst $buffer]
+        insert_buffer -buffer_cell [lindex $candidates 0] -load_pins $pin -location $location -buffer_name pad_hold_$padded
+        set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        set buffer [$inst getName]
         set kept {}
         set met 0
         foreach master $candidates {
@@ -372,11 +305,15 @@ proc pad_hold_endpoints {hold_margin setup_margin shift} {
             }
         }
         if {$kept eq ""} {
-            # remove_buffers with a name that matches nothing would strip every buffer
-            if {[$block findInst $buffer] eq "NULL"} {
-                error "no instance $buffer"
-            }
-            remove_buffers $buffer
+            # taken out by hand, because remove_buffers inside the incremental global route stopped
+            # with GRT-0703 in a trial of this stage
+            set load [sta::sta_to_db_pin $pin]
+            set pad_net [$load getNet]
+            set source_net [[$inst findITerm A] getNet]
+            $load disconnect
+            $load connect $source_net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $pad_net
             puts [format "%s: no hold buffer fits %.1f ps of setup at SS" $name $setup]
             incr skipped
             continue
@@ -410,7 +347,6 @@ read_mode shift
 repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 2
 pad_scan_inputs 20
 read_mode func
-trim_hold_buffers 10 10
 
 eco_legalize
 global_connect
