@@ -447,11 +447,7 @@ puts "$pad pad buffers ahead of clock gates and leaf drivers"
 # The tile's registers sit near the late end of its clock tree path arcs (mean 290 ps against arcs of
 # 225 to 274 ps at SS in its own sign-off), so the late arc is the target. Whichever side is early is
 # delayed at its root, the tile branch ahead of its centre buffer and the register tree at the pin.
-# Placement estimates read the register tree 38 ps late and the tile pins about 15 ps early at SS
-# against the routed wires, and the tiles aligned within 9.8 ps here landed +52.6 to +62.2 ps from
-# the register mean after routing (runs top-10 and top-11). The tiles are therefore aimed 40 ps early.
 lassign [tile_insertion [lindex $::env(TOP_SS_LIBS) end]] early late
-set tile_lead 40
 set heads [lmap root $register_roots {join $root /}]
 set tile_heads [list clkbuf_tiles/A]
 for {set added 0} {$added < 40} {incr added} {
@@ -464,12 +460,12 @@ for {set added 0} {$added < 40} {incr added} {
     set tile_mean [expr {[mean [lmap pin [get_pins u_tile*/clk] {get_property $pin arrival_max_rise}]] + $late}]
     puts [format "registers %.1f ps, tile registers %.1f ps at SS" $register_mean $tile_mean]
     # a stage is about 20 ps, so the loop stops within 12 ps or where the sign turns
-    set offset [expr {$tile_mean - $register_mean + $tile_lead}]
+    set offset [expr {$tile_mean - $register_mean}]
     if {abs($offset) < 12 || ($added && $offset * $last_offset < 0)} {
         break
     }
     set last_offset $offset
-    if {$offset > 0} {
+    if {$tile_mean > $register_mean} {
         set chain heads
     } else {
         set chain tile_heads
