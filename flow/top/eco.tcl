@@ -331,11 +331,12 @@ proc pad_hold_endpoints {hold_margin setup_margin shift} {
     puts "$padded endpoints padded within $hold_margin ps of hold, $short of them still short, $skipped left for lack of setup"
 }
 
-upsize_clock_leaves 55
-
 # slew and hold on extracted wires
-# Setup is repaired by threshold voltage swaps alone, which keep every cell's footprint and pins.
+# The clock leaves are edited after the incremental route starts: a leaf split ahead of it lost its
+# driver's guide, and detailed routing stopped with DRT-0222 (run top-12). Setup is repaired by
+# threshold voltage swaps alone, which keep every cell's footprint and pins.
 global_route -start_incremental
+upsize_clock_leaves 55
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100
 read_mode shift
