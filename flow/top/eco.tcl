@@ -204,7 +204,10 @@ proc pad_scan_inputs {margin} {
 # net, and the long net keeps its routed wire. Each endpoint under the hold margin at any corner, in func
 # or shift, gets one, the fastest of the candidates that meets hold in both, as long as func setup keeps
 # its margin at SS. The slacks come from before the buffer, on extracted wires, and only the buffer's own
-# delay from after it. Endpoints that only shift times are left to the shift round.
+# delay from after it. Endpoints that only shift times, such as the chains' scan inputs, are padded in
+# shift. repair_timing -hold no longer runs here: after the padding it read the long nets ahead of the
+# new buffers without their wires, found 111 endpoints short again and added 112 buffers at their
+# drivers (run top-13).
 proc worst_path {pin delay corner} {
     lindex [find_timing_paths -to $pin -path_delay $delay -scene $corner] 0
 }
@@ -242,29 +245,20 @@ proc hold_slacks {margin} {
     }
     return $slacks
 }
-proc pad_hold_endpoints {hold_margin setup_margin shift} {
-    set candidates {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-    set block [ord::get_db_block]
-    set endpoints [hold_slacks $hold_margin]
-    dict for {name slacks} $shift {
-        set pin [dict get $slacks pin]
-        if {[worst_path $pin max ss] eq ""} {
-            continue
-        }
-        foreach corner {ss tt ff} {
-            set path [worst_path $pin min $corner]
-            if {$path ne ""} {
-                dict set endpoints $name $corner [get_property $path slack]
-            }
-        }
-        dict set endpoints $name pin $pin
-        dict for {corner slack} $slacks {
-            if {$corner ne "pin" && (![dict exists $endpoints $name $corner] || $slack < [dict get $endpoints $name $corner])} {
-                dict set endpoints $name $corner $slack
+proc merge_slacks {first second} {
+    dict for {name slacks} $second {
+        dict for {key value} $slacks {
+            if {![dict exists $first $name $key] || ($key ne "pin" && $value < [dict get $first $name $key])} {
+                dict set first $name $key $value
             }
         }
     }
-
+    return $first
+}
+proc pad_hold_endpoints {hold_margin setup_margin endpoints prefix} {
+    set candidates {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    set block [ord::get_db_block]
+    set untimed {}
     set padded 0
     set short 0
     set skipped 0
@@ -272,12 +266,13 @@ proc pad_hold_endpoints {hold_margin setup_margin shift} {
         set pin [dict get $hold pin]
         set path [worst_path $pin max ss]
         if {$path eq ""} {
+            lappend untimed $name
             continue
         }
         set setup [get_property $path slack]
         set box [[sta::sta_to_db_pin $pin] getBBox]
         set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-        insert_buffer -buffer_cell [lindex $candidates 0] -load_pins $pin -location $location -buffer_name pad_hold_$padded
+        insert_buffer -buffer_cell [lindex $candidates 0] -load_pins $pin -location $location -buffer_name ${prefix}_$padded
         set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
         set buffer [$inst getName]
         set kept {}
@@ -328,7 +323,8 @@ proc pad_hold_endpoints {hold_margin setup_margin shift} {
             [join [lmap corner {ss tt ff} {expr {[dict exists $hold $corner] ? [format %.1f [dict get $hold $corner]] : "-"}}]] $setup]
         incr padded
     }
-    puts "$padded endpoints padded within $hold_margin ps of hold, $short of them still short, $skipped left for lack of setup"
+    puts "$padded endpoints padded within $hold_margin ps of hold, $short of them still short, $skipped left for lack of setup, [llength $untimed] without a setup path"
+    return $untimed
 }
 
 # slew and hold on extracted wires
@@ -342,10 +338,9 @@ repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100
 read_mode shift
 set shift_slacks [hold_slacks 10]
 read_mode func
-pad_hold_endpoints 10 10 $shift_slacks
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 5
+set shift_only [pad_hold_endpoints 10 10 [merge_slacks [hold_slacks 10] $shift_slacks] pad_hold_func]
 read_mode shift
-repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 2
+pad_hold_endpoints 10 10 [dict filter $shift_slacks script {name slacks} {expr {$name in $shift_only}}] pad_hold_shift
 pad_scan_inputs 20
 read_mode func
 
