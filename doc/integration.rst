@@ -3,7 +3,7 @@ Likasi-BMM integration notes
 
 The block ``bmm`` is delivered as a hard macro for the chip's floorplan. It contains eight hardened tiles (``bmm_tile``, instances ``u_tile0`` to ``u_tile7``) on the switched supply VDD_BMM, and the always-on top with the matrix store, the load sequencer, the lane staging and clamps, and the APB registers with the power sequencer and the memory BIST. The function, the registers and the behaviour at the ports are given in the Likasi-BMM specification and the Likasi-BMM interface.
 
-The figures below come from release 1.0, runs top-9 and tile-4, both built by one ``make signoff`` at commit 635409b, except where a section names another run. The tile has SIGNOFF PASS. The top is not signed off. Its sign-off ends with misses in slack and clocks (store write data and scan input ports, and one clock pin's slew), each listed with its figure in the sign-off pending list, so timing figures at the top's ports are not final. The flow now ends the top with an ECO on extracted wires. Release 2 (runs top-11 and tile-5, commit 13ad31f) is built with it and meets hold at every port in func and shift, misses setup at ``store_data`` by 12.0 ps at SS (14.4 ps with the tiles off), and with the tiles off misses hold by 0.1 ps at FF on ``store_data[28]``. Its outputs keep at least 38.7 ps of setup and 34.8 ps of hold slack. The tables below are still release 1.0's.
+The figures below come from release 1.0, runs top-9 and tile-4, both built by one ``make signoff`` at commit 635409b, except where a section names another run. The tile has SIGNOFF PASS. The top is not signed off. Its sign-off ends with misses in slack and clocks (store write data and scan input ports, and one clock pin's slew), each listed with its figure in the sign-off pending list, so timing figures at the top's ports are not final. The flow now ends the top with an ECO on extracted wires. Release 3 (runs top-13 and tile-6) meets setup and hold at every endpoint in every mode and corner, with +12.1 ps of setup at SS and +0.5 ps of hold at FF at the worst, and misses the data slew limit by 3.3 ps on one internal pin. The tables below are still release 1.0's.
 
 Outline and pins
 ----------------

@@ -237,3 +237,47 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,650 (logic cells)
      - 16,713
      - :doc:`release-2`
+   * - tile-6
+     - 668486e
+     - sign-off (GDS), release
+     - +91.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 4,121
+     - 26,264 and 1,118 taps
+     - :doc:`release-3`
+   * - top-12
+     - fd1b185 (to detailed route), 857905d (ECO)
+     - detailed route (ECO stopped with DRT-0222)
+     - -81.8 (routed, before the ECO)
+     - -3,986.7
+     - -12.9 (FF, global route)
+     - 0
+     - 0
+     - not reported
+     - not reported
+     - :doc:`top-12`
+   * - top-eco-5
+     - b338bd7 (ECO) on top-13's routed top
+     - ECO, detailed route
+     - -66.8 (ECO report)
+     - -496.9
+     - +3.1 (FF), -5.5 (shift)
+     - not reported
+     - 0
+     - not reported
+     - not reported
+     - :doc:`top-eco-5`
+   * - top-13
+     - 9f58a68 (to detailed route), 86060a1 (ECO on)
+     - sign-off (GDS), release
+     - +12.1
+     - 0
+     - +2.0 (FF), +0.5 (FF, tiles off)
+     - 0
+     - 0
+     - 2,693 (logic cells)
+     - 17,231
+     - :doc:`release-3`

@@ -3,32 +3,32 @@ bmm,bench_latency_cycles,7
 bmm,bench_stream_end_ns,3381
 bmm,bench_stream_start_ns,1372
 bmm,bench_throughput_gbps,512
-bmm,cell_area_um2,2650.1
+bmm,cell_area_um2,2692.82
 bmm,core_area_um2,87575.6
 bmm,die_area_um2,87771.9
-bmm,excepted_endpoints,452
+bmm,excepted_endpoints,451
 bmm,exceptions,18
-bmm,hold_slack_ns,-5.5e-05
-bmm,max_delays_ns,9.12206
+bmm,hold_slack_ns,0.000492
+bmm,max_delays_ns,9.11759
 bmm,period_ns,1
-bmm,power_mw,81.6954
-bmm,setup_slack_ns,-0.014395
+bmm,power_mw,81.831
+bmm,setup_slack_ns,0.012073
 bmm,synth_cells,8827
-bmm,timed_endpoints,22060
-bmm,wire_length_um,379131
+bmm,timed_endpoints,22046
+bmm,wire_length_um,377562
 bmm_tile,bench_latency_cycles,7
 bmm_tile,bench_stream_end_ns,3381
 bmm_tile,bench_stream_start_ns,1372
 bmm_tile,bench_throughput_gbps,512
-bmm_tile,cell_area_um2,4121.17
+bmm_tile,cell_area_um2,4121.31
 bmm_tile,core_area_um2,6781.52
 bmm_tile,die_area_um2,6960.56
 bmm_tile,excepted_endpoints,0
 bmm_tile,exceptions,2
-bmm_tile,hold_slack_ns,0.00801
+bmm_tile,hold_slack_ns,0.00727
 bmm_tile,period_ns,1
-bmm_tile,power_mw,4.52674
-bmm_tile,setup_slack_ns,0.088585
+bmm_tile,power_mw,4.52567
+bmm_tile,setup_slack_ns,0.091628
 bmm_tile,synth_cells,21188
 bmm_tile,timed_endpoints,17472
-bmm_tile,wire_length_um,144440
+bmm_tile,wire_length_um,144365

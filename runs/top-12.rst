@@ -1,7 +1,7 @@
 top-12: the tiles aimed 40 ps early at the clock tree stage
 ===========================================================
 
-Commands: ``make tile`` and ``make top-route`` on a clean clone of commit 668486e with build/ empty, brought to commit 857905d before the top's first stage. The tile is run tile-6. Then ``make signoff``, whose top ECO stopped in detailed routing. Run top-13 is the same top from the same placement without the lead.
+Commands: ``make tile`` and ``make top-route`` on a clean clone of commit 668486e with build/ empty, brought to commit fd1b185 before the top's first stage and to 857905d before its ECO. The tile is run tile-6. Then ``make signoff``, whose top ECO stopped in detailed routing. Run top-13 is the same top from the same placement without the lead.
 
 Cause and trial
 ---------------
