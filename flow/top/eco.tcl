@@ -331,9 +331,12 @@ proc pad_hold_endpoints {hold_margin setup_margin endpoints prefix} {
 # The clock leaves are edited after the incremental route starts: a leaf split ahead of it lost its
 # driver's guide, and detailed routing stopped with DRT-0222 (run top-12). Setup is repaired by
 # threshold voltage swaps alone, which keep every cell's footprint and pins.
+# The slew margin covers the reroute of every signal net below: at a margin of 10 the repair left a
+# net at 308.8 ps at SS, and the reroute took it to 323.3 ps against 320 (run top-13). At 20 the repair
+# buffers that net among 46 (52 buffers, on run top-13's routed database).
 global_route -start_incremental
 upsize_clock_leaves 55
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100
 read_mode shift
 set shift_slacks [hold_slacks 10]

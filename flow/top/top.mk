@@ -1,8 +1,8 @@
 TOP_BUILD    ?= build/bmm
 TOP_THREADS  ?= 4
 TOP_ROUTE_THREADS ?= 8
-# the ECO's full reroute gives another result at another thread count, and run top-10 used 4
-TOP_ECO_THREADS ?= 4
+# the ECO's full reroute gives another result at another thread count; pinned at the route stage's 8
+TOP_ECO_THREADS ?= 8
 TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 TOP_NLDM     := $(TOP_PLATFORM)/lib/NLDM
