@@ -281,3 +281,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,693 (logic cells)
      - 17,231
      - :doc:`release-3`
+   * - top-eco-6
+     - 180a1a3 (ECO) on top-13's routed top
+     - ECO, detailed route
+     - +10.9 (ECO report)
+     - 0
+     - +2.3 (FF), -6.2 (shift, ECO report)
+     - not reported
+     - 0
+     - not reported
+     - not reported
+     - :doc:`top-eco-6`
