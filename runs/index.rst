@@ -292,3 +292,25 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - not reported
      - :doc:`top-eco-6`
+   * - tile-7
+     - 180a1a3
+     - sign-off (GDS), release
+     - +91.6
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 4,121
+     - 26,264 (taps aside)
+     - :doc:`release-4`
+   * - top-14
+     - 180a1a3 (pending row removed at 953fbe6)
+     - sign-off (GDS), release
+     - +4.9
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 2,696 (logic cells)
+     - 17,267
+     - :doc:`release-4`

@@ -3,19 +3,19 @@ bmm,bench_latency_cycles,7
 bmm,bench_stream_end_ns,3381
 bmm,bench_stream_start_ns,1372
 bmm,bench_throughput_gbps,512
-bmm,cell_area_um2,2692.82
+bmm,cell_area_um2,2695.56
 bmm,core_area_um2,87575.6
 bmm,die_area_um2,87771.9
 bmm,excepted_endpoints,451
 bmm,exceptions,18
-bmm,hold_slack_ns,0.000492
-bmm,max_delays_ns,9.11759
+bmm,hold_slack_ns,0.009234
+bmm,max_delays_ns,9.11633
 bmm,period_ns,1
-bmm,power_mw,81.831
-bmm,setup_slack_ns,0.012073
+bmm,power_mw,81.83
+bmm,setup_slack_ns,0.004875
 bmm,synth_cells,8827
 bmm,timed_endpoints,22046
-bmm,wire_length_um,377562
+bmm,wire_length_um,376973
 bmm_tile,bench_latency_cycles,7
 bmm_tile,bench_stream_end_ns,3381
 bmm_tile,bench_stream_start_ns,1372
