@@ -107,3 +107,8 @@ $(VIEWS)/bmm/bmm_%.sdc: flow/views/sdc.tcl flow/top/checks.tcl $(TOP_SDC) $(VIEW
 	VIEWS_SDC=$(TOP_SDC) VIEWS_SS_LIBS="$(views_top_slow)" VIEWS_FF_LIBS="$(views_top_fast)" \
 	$(VIEWS_OPENROAD) -log $(VIEWS_WORK)/logs/bmm_$*_sdc.log flow/views/sdc.tcl
 	@$(call views_written,$@)
+
+# integration notes
+.PHONY: integration-figures
+integration-figures:
+	python3 scripts/integration_figures.py --build $(BUILD)
