@@ -3,7 +3,11 @@ Likasi-BMM integration notes
 
 The block ``bmm`` is delivered as a hard macro for the chip's floorplan. It contains eight hardened tiles (``bmm_tile``, instances ``u_tile0`` to ``u_tile7``) on the switched supply VDD_BMM, and the always-on top with the matrix store, the load sequencer, the lane staging and clamps, and the APB registers with the power sequencer and the memory BIST. The function, the registers and the behaviour at the ports are given in the Likasi-BMM specification and the Likasi-BMM interface.
 
-The figures below come from release 1.0, runs top-9 and tile-4, both built by one ``make signoff`` at commit 635409b, except where a section names another run. The tile has SIGNOFF PASS. The top is not signed off. Its sign-off ends with misses in slack and clocks (store write data and scan input ports, and one clock pin's slew), each listed with its figure in the sign-off pending list, so timing figures at the top's ports are not final. The flow now ends the top with an ECO on extracted wires. Release 3 (runs top-13 and tile-6) meets setup and hold at every endpoint in every mode and corner, with +12.1 ps of setup at SS and +0.5 ps of hold at FF at the worst, and misses the data slew limit by 3.3 ps on one internal pin. The tables below are still release 1.0's.
+The sign-off status below, the Clocks table, the top's scan chains and the port slack are written by ``make integration-figures`` from the sign-off reports, the scan chain report and the Liberty views of one build, which each of them names. The other figures come from release 1.0, runs top-9 and tile-4, both built by one ``make signoff`` at commit 635409b, except where a section names another run. The flow now ends the top with an ECO on extracted wires.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures status begin
+   :end-before: .. figures status end
 
 Outline and pins
 ----------------
@@ -126,73 +130,11 @@ Clocks
 
 ``clk`` runs at 1.0 GHz in operation and at 100 MHz in scan shift. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. Setup uncertainty is 30 ps and hold uncertainty 10 ps. The block contains its own clock trees, and the top gates each tile's clock.
 
-The port budgets count from the mean clock arrival at the block's own registers. The chip's clock tree must therefore be balanced to those registers, which the clock reaches one insertion delay after the ``clk`` and ``pclk`` pins. In sign-off the clock ports are driven by a BUFx2_ASAP7_75t_R. The Liberty views are written without that driver, so their clock tree path arcs start from an ideal edge at the pin and read lower (the tile's mean insertion at SS is 284.5 ps with the driver, against arcs of 221.5 to 269.2 ps).
+The port budgets count from the mean clock arrival at the block's own registers. The chip's clock tree must therefore be balanced to those registers, which the clock reaches one insertion delay after the ``clk`` and ``pclk`` pins. In sign-off the clock ports are driven by a BUFx2_ASAP7_75t_R. The Liberty views are written without that driver, so their clock tree path arcs start from an ideal edge at the pin and leave out the driver's delay. The arcs in the table are the rising edge's ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Mean insertion at the registers (ps)
-     - Worst port register from the mean (ps)
-     - Limit (ps)
-     - Clock tree path arcs in the views (ps)
-   * - ``clk``
-     - SS
-     - 533.6
-     - 38.0
-     - 50
-     - 472.1 to 582.4
-   * - ``clk``
-     - TT
-     - 387.2
-     - 34.6
-     - 50
-     - 339.4 to 425.0
-   * - ``clk``
-     - FF
-     - 302.6
-     - 37.1
-     - 50
-     - 264.3 to 338.5
-   * - ``pclk``
-     - SS
-     - 135.8
-     - 10.9
-     - 500
-     - 85.4 to 110.1
-   * - ``pclk``
-     - TT
-     - 99.7
-     - 9.8
-     - 500
-     - 66.3 to 88.5
-   * - ``pclk``
-     - FF
-     - 79.6
-     - 9.3
-     - 500
-     - 55.8 to 76.5
-   * - tile ``clk``
-     - SS
-     - 284.5
-     - 23.4
-     - 50
-     - 221.5 to 269.2
-   * - tile ``clk``
-     - TT
-     - 197.6
-     - 17.4
-     - 50
-     - 157.1 to 192.0
-   * - tile ``clk``
-     - FF
-     - 148.6
-     - 13.5
-     - 50
-     - 120.0 to 149.0
-
-The top's rows are from the sign-off of run top-9 and the tile's from that of run tile-4, and the arcs from ``make views`` on their databases. The top's clock skew in sign-off is 79.9 ps, and its clock pin slew at TT reaches 62.8 ps on one pin against a limit of 60 ps. In the tile these are 32.8 ps and 45.1 ps. The worst port register at the top is lane 2's E1 register ``u_staging.g_lane[2].lane_data[1]_reg`` at SS.
+.. include:: integration_figures.rst
+   :start-after: .. figures clocks begin
+   :end-before: .. figures clocks end
 
 Resets
 ------
@@ -298,20 +240,12 @@ Scan is full scan over 71 chains of at most 538 flops, with ``scan_en`` selectin
      - chain c of tile k
      - ``clk``
      - 4,298 per tile, at most 538 a chain
-   * - 64 to 68
-     - top
-     - ``clk``
-     - 524 each
-   * - 69
-     - top
-     - ``clk``
-     - 525
-   * - 70
-     - top
-     - ``pclk``
-     - 86
 
-The top chain lengths are from the chain report of run top-9's scan stitch, and ``make top-check`` found the same. The scan flops (SDFHx1_ASAP7_75t_R) have only an inverted output, so each flop inverts the data that it shifts and a chain of odd length inverts from ``scan_in`` to ``scan_out``. Pattern generation must take the chain order and polarity from the netlist view. ``test_mode`` overrides the power sequencer, which holds isolation at 0, the tile clock gates open and ``power_request`` at 1, so scan test starts with the tiles powered.
+.. include:: integration_figures.rst
+   :start-after: .. figures scan begin
+   :end-before: .. figures scan end
+
+``make top-check`` traces the chains again on the placed database. The scan flops (SDFHx1_ASAP7_75t_R) have only an inverted output, so each flop inverts the data that it shifts and a chain of odd length inverts from ``scan_in`` to ``scan_out``. Pattern generation must take the chain order and polarity from the netlist view. ``test_mode`` overrides the power sequencer, which holds isolation at 0, the tile clock gates open and ``power_request`` at 1, so scan test starts with the tiles powered.
 
 Memory BIST
 -----------
@@ -403,7 +337,9 @@ The budget is the part of the cycle used outside the block. It is counted from t
      - static
      - held by case analysis in each mode
 
-In run top-9 the block does not yet meet every budget. The store's write data inputs (``store_data``) miss setup at SS by up to 12.2 ps and hold at FF by up to 12.3 ps, and the scan input ``scan_in[64]`` misses hold in shift by up to 37.6 ps. The outputs meet their budgets at every corner, with at least 37.9 ps of setup and 35.7 ps of hold slack.
+.. include:: integration_figures.rst
+   :start-after: .. figures ports begin
+   :end-before: .. figures ports end
 
 Estimates and placeholders
 --------------------------
