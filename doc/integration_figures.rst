@@ -1,8 +1,8 @@
-.. Written by scripts/integration_figures.py from build build/rel3, with the sign-off reports of /var/cache/likasi/rel3, the scan chain report of /var/cache/likasi/rel3 and the Liberty views in /var/cache/likasi/wt-int/rel3/views.
+.. Written by scripts/integration_figures.py for release 3 (runs tile-6 and top-13) from build build/rel3, with the sign-off reports of /var/cache/likasi/rel3, the scan chain report of /var/cache/likasi/rel3 and the Liberty views in /var/cache/likasi/wt-int/rel3/views.
 
 .. figures status begin
 
-In the sign-off of build ``/var/cache/likasi/rel3``, the tile's verdict is SIGNOFF PASS and the top's SIGNOFF FAIL. The timing figures at the top's ports are therefore not final. Over every mode and corner, the worst setup slack is +12.1 ps at the top (func, SS) and +91.6 ps in the tile (func, SS), and the worst hold slack is +0.5 ps at the top (tiles_off, FF) and +7.3 ps in the tile (func, FF).
+In the sign-off of release 3 (runs tile-6 and top-13), the tile's verdict is SIGNOFF PASS and the top's SIGNOFF FAIL. The timing figures at the top's ports are therefore not final. Over every mode and corner, the worst setup slack is +12.1 ps at the top (func, SS) and +91.6 ps in the tile (func, SS), and the worst hold slack is +0.5 ps at the top (tiles_off, FF) and +7.3 ps in the tile (func, FF).
 
 These items of the two sign-offs do not pass.
 
@@ -102,13 +102,13 @@ These items of the two sign-offs do not pass.
      - 50
      - 119.8 / 148.8
 
-The rows are from the functional mode's sign-off in build ``/var/cache/likasi/rel3``, and the arcs from the Liberty views in ``/var/cache/likasi/wt-int/rel3/views``. The top's clock skew in sign-off is 53.4 ps, and its clock pin slew at TT reaches 50.8 ps (``u_store.write_matrix[0]_reg/CLK``) against a limit of 60 ps. In the tile these are 32.3 ps and 45.7 ps. The worst port register of ``clk`` at the top at SS is ``u_staging.elem_valid[6]_reg``.
+The rows are from the functional mode's sign-off of release 3 (runs tile-6 and top-13), and the arcs from the Liberty views that ``make views`` wrote from its databases. The top's clock skew in sign-off is 53.4 ps, and its clock pin slew at TT reaches 50.8 ps (``u_store.write_matrix[0]_reg/CLK``) against a limit of 60 ps. In the tile these are 32.3 ps and 45.7 ps. The worst port register of ``clk`` at the top at SS is ``u_staging.elem_valid[6]_reg``. In the views the minimum arc exceeds the maximum for ``clk`` at SS and ``clk`` at TT. The cause has not been found, so the chip's clock tree should be balanced to the mean insertion from sign-off, not to these arcs.
 
 .. figures clocks end
 
 .. figures scan begin
 
-The top's own chains are listed in the chain report of the scan stitch in build ``/var/cache/likasi/rel3``.
+The top's own chains are listed in the chain report of the scan stitch of release 3 (runs tile-6 and top-13).
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ The top's own chains are listed in the chain report of the scan stitch in build 
 
 .. figures ports begin
 
-In the top's sign-off in build ``/var/cache/likasi/rel3``, the worst slack of each kind over every mode and corner is as follows.
+In the top's sign-off of release 3 (runs tile-6 and top-13), the worst slack of each kind over every mode and corner is as follows.
 
 .. list-table::
    :header-rows: 1

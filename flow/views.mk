@@ -111,4 +111,5 @@ $(VIEWS)/bmm/bmm_%.sdc: flow/views/sdc.tcl flow/top/checks.tcl $(TOP_SDC) $(VIEW
 # integration notes
 .PHONY: integration-figures
 integration-figures:
-	python3 scripts/integration_figures.py --build $(BUILD)
+	@test -n "$(INTEGRATION_RUN)" || { echo "integration-figures: set INTEGRATION_RUN to the runs that $(BUILD) holds"; exit 1; }
+	python3 scripts/integration_figures.py --build $(BUILD) --run "$(INTEGRATION_RUN)"

@@ -8,6 +8,7 @@ import sys
 parser = argparse.ArgumentParser(description="write the run-dependent figures of the integration notes from a build")
 parser.add_argument("--build", default="build", help="build folder with signoff/, bmm/reports/ and views/")
 parser.add_argument("--out", default="doc/integration_figures.rst")
+parser.add_argument("--run", required=True, help="the runs that the build holds, as the notes name them")
 arguments = parser.parse_args()
 
 corners = {"SS": "slow", "TT": "typical", "FF": "fast"}
@@ -175,7 +176,7 @@ try:
     for _, _, report, _ in levels:
         if report["verdict"] not in ("PASS", "OPEN", "FAIL"):
             raise FiguresError(f"{report['path']}: verdict {report['verdict']!r} not understood")
-    status.append(f"In the sign-off of build ``{signoff_build}``, the tile's verdict is SIGNOFF {tile['verdict']} "
+    status.append(f"In the sign-off of {arguments.run}, the tile's verdict is SIGNOFF {tile['verdict']} "
                   f"and the top's SIGNOFF {top['verdict']}.")
     if top["verdict"] != "PASS":
         status[-1] += " The timing figures at the top's ports are therefore not final."
@@ -205,6 +206,7 @@ try:
 
     # clocks
     rows = []
+    inverted = []
     worst_register = None
     for label, report, name, clocks in (("", top, "bmm", ("clk", "pclk")), ("tile ", tile, "bmm_tile", ("clk",))):
         for clock in clocks:
@@ -213,18 +215,23 @@ try:
                 arcs = tree_arcs(os.path.join(views, name, f"{name}_{view}.lib"), clock)
                 rows.append([f"{label}``{clock}``", corner, ps(skew["mean"]), ps(skew["skew"]), f"{float(skew['limit']) * 1000:g}",
                              f"{arcs['min']:.1f} / {arcs['max']:.1f}"])
+                if arcs["min"] > arcs["max"]:
+                    inverted.append(f"{label}``{clock}`` at {corner}")
                 if report is top and clock == "clk" and corner == "SS":
                     worst_register = skew["register"]
     top_slew = clock_slew(top, "func")
     tile_slew = clock_slew(tile, "func")
     lines = list_table(["Clock", "Corner", "Mean insertion at the registers (ps)", "Worst port register from the mean (ps)",
                         "Limit (ps)", "Rising clock tree path arcs in the views, min / max (ps)"], rows)
-    lines += ["", f"The rows are from the functional mode's sign-off in build ``{signoff_build}``, and the arcs from the "
-              f"Liberty views in ``{views_folder}``. The top's clock skew in sign-off is "
+    lines += ["", f"The rows are from the functional mode's sign-off of {arguments.run}, and the arcs from the "
+              f"Liberty views that ``make views`` wrote from its databases. The top's clock skew in sign-off is "
               f"{ps(figure(top, 'clocks', 'clock_skew_ns'))} ps, and its clock pin slew at TT reaches {top_slew['slew']:.1f} ps "
               f"(``{top_slew['pin']}``) against a limit of {top_slew['limit']:g} ps. In the tile these are "
               f"{ps(figure(tile, 'clocks', 'clock_skew_ns'))} ps and {tile_slew['slew']:.1f} ps. "
               f"The worst port register of ``clk`` at the top at SS is ``{worst_register}``."]
+    if inverted:
+        lines[-1] += (f" In the views the minimum arc exceeds the maximum for {' and '.join([', '.join(inverted[:-1]), inverted[-1]] if len(inverted) > 1 else inverted)}. The cause has not been "
+                      "found, so the chip's clock tree should be balanced to the mean insertion from sign-off, not to these arcs.")
     blocks["clocks"] = lines
 
     # top scan chains, consecutive ports of one clock and length in a row
@@ -238,7 +245,7 @@ try:
     for ports, clock, length in rows:
         index = f"{ports[0]}" if len(ports) == 1 else f"{ports[0]} to {ports[-1]}"
         table.append([index, "top", f"``{clock}``", f"{length:,}" + (" each" if len(ports) > 1 else "")])
-    lines = [f"The top's own chains are listed in the chain report of the scan stitch in build ``{chain_build}``.", ""]
+    lines = [f"The top's own chains are listed in the chain report of the scan stitch of {arguments.run}.", ""]
     lines += list_table(["``scan_in`` and ``scan_out`` index", "Chain", "Clock", "Flops"], table)
     blocks["scan"] = lines
 
@@ -248,7 +255,7 @@ try:
     worst = {kind: path_slack(top, kind, top_modes) for kind in names}
     rows = [[names[kind].capitalize(), signed_ps(path["slack"]), f"{path['mode']}, {path['corner']}",
              f"``{path['start']}`` to ``{path['end']}``"] for kind, path in worst.items()]
-    lines = [f"In the top's sign-off in build ``{signoff_build}``, the worst slack of each kind over every mode and corner "
+    lines = [f"In the top's sign-off of {arguments.run}, the worst slack of each kind over every mode and corner "
              f"is as follows.", ""]
     lines += list_table(["Check", "Slack (ps)", "Mode, corner", "Path"], rows)
     sentences = []
@@ -276,7 +283,7 @@ try:
 except FiguresError as error:
     sys.exit(f"integration_figures: {error}")
 
-text = [f".. Written by scripts/integration_figures.py from build {arguments.build}, with the sign-off reports of "
+text = [f".. Written by scripts/integration_figures.py for {arguments.run} from build {arguments.build}, with the sign-off reports of "
         f"{signoff_build}, the scan chain report of {chain_build} and the Liberty views in {views_folder}.", ""]
 for name, lines in blocks.items():
     text += [f".. figures {name} begin", ""] + lines + ["", f".. figures {name} end", ""]
