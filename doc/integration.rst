@@ -341,6 +341,8 @@ The budget is the part of the cycle used outside the block. It is counted from t
    :start-after: .. figures ports begin
    :end-before: .. figures ports end
 
+These slacks count from the mean over the top's own registers, as sign-off does. In release 4 the tiles' registers land +41.5 to +54.2 ps after that mean at SS, so the mean over the top's and the tiles' registers lies 15.2 ps later. Counted from that later mean, as ``make flat-timing`` does, ``store_data[13]`` misses setup at SS by 8.7 ps.
+
 Estimates and placeholders
 --------------------------
 

@@ -1,38 +1,10 @@
-.. Written by scripts/integration_figures.py for release 3 (runs tile-6 and top-13) from build build/rel3, with the sign-off reports of /var/cache/likasi/rel3, the scan chain report of /var/cache/likasi/rel3 and the Liberty views in /var/cache/likasi/wt-int/rel3/views.
+.. Written by scripts/integration_figures.py for release 4 (runs tile-7 and top-14) from build build/rel4, with the sign-off reports of /var/cache/likasi/rel4, the scan chain report of /var/cache/likasi/rel4 and the Liberty views in /var/cache/likasi/rel4/views.
 
 .. figures status begin
 
-In the sign-off of release 3 (runs tile-6 and top-13), the tile's verdict is SIGNOFF PASS and the top's SIGNOFF FAIL. The timing figures at the top's ports are therefore not final. Over every mode and corner, the worst setup slack is +12.1 ps at the top (func, SS) and +91.6 ps in the tile (func, SS), and the worst hold slack is +0.5 ps at the top (tiles_off, FF) and +7.3 ps in the tile (func, FF).
+In the sign-off of release 4 (runs tile-7 and top-14), the tile's verdict is SIGNOFF PASS and the top's SIGNOFF PASS. Over every mode and corner, the worst setup slack is +4.9 ps at the top (func, SS) and +91.6 ps in the tile (func, SS), and the worst hold slack is +9.2 ps at the top (func, FF) and +7.3 ps in the tile (func, FF).
 
-These items of the two sign-offs do not pass.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Check
-     - Item
-     - Result
-   * - ``bmm``
-     - slack
-     - ``pending/*``
-     - fail: ``nothing fails under the pending row bmm:slack: remove the row``
-   * - ``bmm``
-     - clocks
-     - ``pending/*``
-     - fail: ``nothing fails under the pending row bmm:clocks: remove the row``
-   * - ``bmm``
-     - electrical
-     - ``slew/func/SS``
-     - fail: ``1 pins over; worst _08428_/A1 0.3233 ns (at most 0.32)``
-   * - ``bmm``
-     - electrical
-     - ``slew/shift/SS``
-     - fail: ``1 pins over; worst _08428_/A1 0.3233 ns (at most 0.32)``
-   * - ``bmm``
-     - electrical
-     - ``slew/tiles_off/SS``
-     - fail: ``1 pins over; worst _08428_/A1 0.3233 ns (at most 0.32)``
+Every item of both sign-offs passes.
 
 .. figures status end
 
@@ -49,40 +21,40 @@ These items of the two sign-offs do not pass.
      - Rising clock tree path arcs in the views, min / max (ps)
    * - ``clk``
      - SS
-     - 532.1
-     - 24.0
+     - 531.5
+     - 24.5
      - 50
-     - 454.5 / 287.9
+     - 454.7 / 289.5
    * - ``clk``
      - TT
-     - 386.3
-     - 20.5
+     - 385.7
+     - 20.0
      - 50
-     - 326.3 / 215.3
+     - 326.3 / 216.6
    * - ``clk``
      - FF
-     - 303.2
-     - 21.0
+     - 302.7
+     - 19.8
      - 50
-     - 256.6 / 324.2
+     - 256.6 / 173.9
    * - ``pclk``
      - SS
-     - 146.7
-     - 19.8
+     - 148.2
+     - 22.9
      - 500
-     - 85.1 / 122.9
+     - 81.9 / 122.8
    * - ``pclk``
      - TT
-     - 109.3
-     - 21.9
+     - 110.1
+     - 24.9
      - 500
-     - 62.6 / 99.1
+     - 59.6 / 99.2
    * - ``pclk``
      - FF
-     - 88.3
-     - 23.4
+     - 88.8
+     - 26.4
      - 500
-     - 49.9 / 85.8
+     - 46.8 / 85.9
    * - tile ``clk``
      - SS
      - 283.9
@@ -102,13 +74,13 @@ These items of the two sign-offs do not pass.
      - 50
      - 119.8 / 148.8
 
-The rows are from the functional mode's sign-off of release 3 (runs tile-6 and top-13), and the arcs from the Liberty views that ``make views`` wrote from its databases. The top's clock skew in sign-off is 53.4 ps, and its clock pin slew at TT reaches 50.8 ps (``u_store.write_matrix[0]_reg/CLK``) against a limit of 60 ps. In the tile these are 32.3 ps and 45.7 ps. The worst port register of ``clk`` at the top at SS is ``u_staging.elem_valid[6]_reg``. In the views the minimum arc exceeds the maximum for ``clk`` at SS and ``clk`` at TT. The cause has not been found, so the chip's clock tree should be balanced to the mean insertion from sign-off, not to these arcs.
+The rows are from the functional mode's sign-off of release 4 (runs tile-7 and top-14), and the arcs from the Liberty views that ``make views`` wrote from its databases. The top's clock skew in sign-off is 53.3 ps, and its clock pin slew at TT reaches 51.8 ps (``u_store.write_matrix[0]_reg/CLK``) against a limit of 60 ps. In the tile these are 32.3 ps and 45.7 ps. The worst port register of ``clk`` at the top at SS is ``u_staging.elem_valid[6]_reg``. In the views the minimum arc exceeds the maximum for ``clk`` at SS, ``clk`` at TT and ``clk`` at FF. The cause has not been found, so the chip's clock tree should be balanced to the mean insertion from sign-off, not to these arcs.
 
 .. figures clocks end
 
 .. figures scan begin
 
-The top's own chains are listed in the chain report of the scan stitch of release 3 (runs tile-6 and top-13).
+The top's own chains are listed in the chain report of the scan stitch of release 4 (runs tile-7 and top-14).
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +106,7 @@ The top's own chains are listed in the chain report of the scan stitch of releas
 
 .. figures ports begin
 
-In the top's sign-off of release 3 (runs tile-6 and top-13), the worst slack of each kind over every mode and corner is as follows.
+In the top's sign-off of release 4 (runs tile-7 and top-14), the worst slack of each kind over every mode and corner is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -144,22 +116,22 @@ In the top's sign-off of release 3 (runs tile-6 and top-13), the worst slack of 
      - Mode, corner
      - Path
    * - Setup at registers
-     - +23.5
+     - +8.8
      - tiles_off, SS
-     - ``store_data[38]`` to ``u_store.write_data[38]_reg/D``
+     - ``store_data[13]`` to ``u_store.write_data[13]_reg/D``
    * - Hold at registers
-     - +0.5
-     - tiles_off, FF
-     - ``store_data[0]`` to ``u_store.write_data[0]_reg/D``
+     - +9.2
+     - func, FF
+     - ``u_mbist.g_check[3].u_misr.signature[22]_reg/QN`` to ``u_mbist.g_check[3].u_misr.signature[46]_reg/SI``
    * - Setup at outputs
-     - +12.1
+     - +4.9
      - func, SS
      - ``u_staging.g_lane[2].stage_e7_data[31]_reg/QN`` to ``out_data[159]``
    * - Hold at outputs
-     - +44.0
+     - +41.3
      - func, FF
-     - ``u_staging.g_lane[5].stage_e7_data[3]_reg/QN`` to ``out_data[323]``
+     - ``u_regs.apb_pslverr_reg/QN`` to ``apb_pslverr``
 
-The worst setup path to a register starts at the input ``store_data[38]``. The worst hold path to a register starts at the input ``store_data[0]``. The inputs meet their budgets in every mode and corner. The outputs meet their budgets in every mode and corner.
+The worst setup path to a register starts at the input ``store_data[13]``. The worst hold path to a register starts inside the block, so every input has at least +9.2 ps of hold slack. The inputs meet their budgets in every mode and corner. The outputs meet their budgets in every mode and corner.
 
 .. figures ports end
