@@ -314,3 +314,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,696 (logic cells)
      - 17,267
      - :doc:`release-4`
+   * - top-eco-7
+     - 953fbe6 and an uncommitted margin change (ECO) on top-14's routed top
+     - ECO, detailed route
+     - +8.6 (ECO report)
+     - 0
+     - +9.5 (FF), +3.2 (shift, ECO report)
+     - not reported
+     - 0
+     - not reported
+     - not reported
+     - :doc:`top-eco-7`
