@@ -199,15 +199,18 @@ proc pad_scan_inputs {margin} {
 
 # hold delay placed at the endpoint, judged on the routed wires
 # repair_timing -hold places its buffer at the driver, where it then drives the long net, and judges it
-# on a net without parasitics: on the store inputs the routed buffers gave far more delay than estimated,
-# and store_data[32] lost its setup at SS (run top-11). A buffer next to the endpoint drives only a short
-# net, and the long net keeps its routed wire. Each endpoint under the hold margin at any corner, in func
-# or shift, gets one, the fastest of the candidates that meets hold in both, as long as func setup keeps
-# its margin at SS. The slacks come from before the buffer, on extracted wires, and only the buffer's own
-# delay from after it. Endpoints that only shift times, such as the chains' scan inputs, are padded in
-# shift. repair_timing -hold no longer runs here: after the padding it read the long nets ahead of the
-# new buffers without their wires, found 111 endpoints short again and added 112 buffers at their
-# drivers (run top-13).
+# on a net without parasitics: on the store inputs the routed buffers gave far more delay than
+# estimated, and store_data[32] lost its setup at SS (run top-11). A buffer next to the endpoint drives
+# only a short net. Each endpoint under the hold margin at any corner, in func or shift, gets one, the
+# fastest of the candidates that meets hold in both, as long as func setup keeps its margin at SS. The
+# slacks come from before the buffer, on extracted wires, and only the buffer's own delay from after it.
+# Endpoints that only shift times, such as the chains' scan inputs, are padded in shift. repair_timing
+# -hold no longer runs here: after the padding it read the long nets ahead of the new buffers without
+# their wires, found 111 endpoints short again and added 112 buffers at their drivers (run top-13). An
+# endpoint fed by an input port alone, where the port feeds nothing else, gets its buffer at the first
+# cell behind the port, on a short net. At the endpoint the long net from the port buffers was rerouted:
+# store_data[13] lost about 50 ps more setup at SS than judged and missed by 8.2 ps in flat timing (run
+# top-eco-7).
 proc worst_path {pin delay corner} {
     lindex [find_timing_paths -to $pin -path_delay $delay -scene $corner] 0
 }
@@ -255,7 +258,33 @@ proc merge_slacks {first second} {
     }
     return $first
 }
-proc pad_hold_endpoints {hold_margin setup_margin endpoints prefix} {
+# A net loses its extracted wire once a buffer is inserted on it, and the buffer's input then reads a
+# fast slew from its driver, so each candidate is judged with the slew that its load had on the routed
+# wire. The assignments stay until every endpoint is padded, because removing them times the whole
+# design again.
+proc endpoint_slews {pin} {
+    set slews {}
+    foreach corner {ss tt ff} {
+        utl::redirectStringBegin
+        report_slews -scenes $corner $pin
+        set text [utl::redirectStringEnd]
+        if {![regexp {\^ ([-0-9.]+):([-0-9.]+) v ([-0-9.]+):([-0-9.]+)} $text -> rise_min rise_max fall_min fall_max]} {
+            error "no slew at [get_full_name $pin] at $corner"
+        }
+        dict set slews $corner [list $rise_min $rise_max $fall_min $fall_max]
+    }
+    return $slews
+}
+proc assign_input_slews {pin slews} {
+    dict for {corner values} $slews {
+        lassign $values rise_min rise_max fall_min fall_max
+        set_assigned_transition -rise -min -scene $corner $rise_min $pin
+        set_assigned_transition -rise -max -scene $corner $rise_max $pin
+        set_assigned_transition -fall -min -scene $corner $fall_min $pin
+        set_assigned_transition -fall -max -scene $corner $fall_max $pin
+    }
+}
+proc pad_hold_endpoints {hold_margin setup_margin port_setup_margin endpoints prefix} {
     set candidates {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
     set block [ord::get_db_block]
     set untimed {}
@@ -270,10 +299,28 @@ proc pad_hold_endpoints {hold_margin setup_margin endpoints prefix} {
             continue
         }
         set setup [get_property $path slack]
-        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set margin $setup_margin
+        set load $pin
+        set start [get_property $path startpoint]
+        if {[$start is_top_level_port]} {
+            set margin $port_setup_margin
+            set starts [get_fanin -to $pin -flat -startpoints_only -trace_arcs timing]
+            if {[llength $starts] == 1 && [get_full_name [lindex $starts 0]] eq [get_full_name $start]
+                && [llength [get_fanout -from $start -flat -endpoints_only -trace_arcs timing]] == 1} {
+                foreach point [get_property $path points] {
+                    set point_pin [get_property $point pin]
+                    if {![$point_pin is_top_level_port]} {
+                        set load $point_pin
+                        break
+                    }
+                }
+            }
+        }
+        set slews [endpoint_slews $load]
+        set box [[sta::sta_to_db_pin $load] getBBox]
         set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-        insert_buffer -buffer_cell [lindex $candidates 0] -load_pins $pin -location $location -buffer_name ${prefix}_$padded
-        set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        insert_buffer -buffer_cell [lindex $candidates 0] -load_pins $load -location $location -buffer_name ${prefix}_$padded
+        set inst [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
         set buffer [$inst getName]
         set kept {}
         set met 0
@@ -281,7 +328,8 @@ proc pad_hold_endpoints {hold_margin setup_margin endpoints prefix} {
             if {[[$inst getMaster] getName] ne $master} {
                 $inst swapMaster [[ord::get_db] findMaster $master]
             }
-            if {$setup - [cell_delay [worst_path $pin max ss] $buffer] < $setup_margin} {
+            assign_input_slews [get_pins $buffer/A] $slews
+            if {$setup - [cell_delay [worst_path $pin max ss] $buffer] < $margin} {
                 break
             }
             set kept $master
@@ -302,7 +350,7 @@ proc pad_hold_endpoints {hold_margin setup_margin endpoints prefix} {
         if {$kept eq ""} {
             # taken out by hand, because remove_buffers inside the incremental global route stopped
             # with GRT-0703 in a trial of this stage
-            set load [sta::sta_to_db_pin $pin]
+            set load [sta::sta_to_db_pin $load]
             set pad_net [$load getNet]
             set source_net [[$inst findITerm A] getNet]
             $load disconnect
@@ -319,10 +367,11 @@ proc pad_hold_endpoints {hold_margin setup_margin endpoints prefix} {
         if {!$met} {
             incr short
         }
-        puts [format "%s: %s, hold %s ps at SS TT FF and setup %.1f ps at SS before" $name $kept \
+        puts [format "%s: %s at %s, hold %s ps at SS TT FF and setup %.1f ps at SS before" $name $kept [get_full_name $load] \
             [join [lmap corner {ss tt ff} {expr {[dict exists $hold $corner] ? [format %.1f [dict get $hold $corner]] : "-"}}]] $setup]
         incr padded
     }
+    sta::remove_delay_slew_annotations
     puts "$padded endpoints padded within $hold_margin ps of hold, $short of them still short, $skipped left for lack of setup, [llength $untimed] without a setup path"
     return $untimed
 }
@@ -338,12 +387,14 @@ global_route -start_incremental
 upsize_clock_leaves 55
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100
+# Flat timing counts the port budgets from the mean over the top's and the tiles' registers, which lay
+# 15.2 ps after the top's own mean at SS in release 4, so an endpoint behind an input port keeps 26 ps.
 read_mode shift
 set shift_slacks [hold_slacks 10]
 read_mode func
-set shift_only [pad_hold_endpoints 10 10 [merge_slacks [hold_slacks 10] $shift_slacks] pad_hold_func]
+set shift_only [pad_hold_endpoints 10 10 26 [merge_slacks [hold_slacks 10] $shift_slacks] pad_hold_func]
 read_mode shift
-pad_hold_endpoints 10 10 [dict filter $shift_slacks script {name slacks} {expr {$name in $shift_only}}] pad_hold_shift
+pad_hold_endpoints 10 10 26 [dict filter $shift_slacks script {name slacks} {expr {$name in $shift_only}}] pad_hold_shift
 pad_scan_inputs 20
 read_mode func
 
