@@ -325,3 +325,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - not reported
      - :doc:`top-eco-7`
+   * - top-eco-8
+     - 2371756 (ECO) on top-14's routed top
+     - ECO, detailed route
+     - +12.0 (ECO report), -4.7 (flat)
+     - 0
+     - +7.1 (FF), +5.2 (shift, ECO report), -1.9 (flat, into the tiles)
+     - not reported
+     - 0
+     - not reported
+     - not reported
+     - :doc:`top-eco-8`
