@@ -26,7 +26,7 @@ if {![llength $drivers]} {
     error "$::env(VIEWS_SDC) has no set_driving_cell to leave out"
 }
 regsub -all -line {^[ \t]*set_driving_cell[^\n]*$} $text {} text
-set sdc $::env(VIEWS_WORK)/${name}_model.sdc
+set sdc $::env(VIEWS_WORK)/${name}_${corner}_model.sdc
 set file [open $sdc w]
 puts -nonewline $file $text
 close $file
