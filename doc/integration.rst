@@ -130,7 +130,7 @@ Clocks
 
 ``clk`` runs at 1.0 GHz in operation and at 100 MHz in scan shift. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. Setup uncertainty is 30 ps and hold uncertainty 10 ps. The block contains its own clock trees, and the top gates each tile's clock.
 
-The port budgets count from the mean clock arrival at the block's own registers. The chip's clock tree must therefore be balanced to those registers, which the clock reaches one insertion delay after the ``clk`` and ``pclk`` pins. In sign-off the clock ports are driven by a BUFx2_ASAP7_75t_R. The Liberty views are written without that driver, so their clock tree path arcs start from an ideal edge at the pin and leave out the driver's delay. The arcs in the table are the rising edge's ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The port budgets count from the mean clock arrival at the block's own registers. The chip's clock tree must therefore be balanced to those registers, which the clock reaches one insertion delay after the ``clk`` and ``pclk`` pins. In sign-off the clock ports are driven by a BUFx2_ASAP7_75t_R. The clock tree path arcs of the Liberty views are measured in the same way, with that driver on the clock port and midway between the early and the late arrival of each register. ``min_clock_tree_path`` gives the earliest register and ``max_clock_tree_path`` the latest, and the mean insertion from sign-off lies between them. At the top, the SRAM clock pins and the registers inside the tiles are not counted. The other arcs of the views are timed without the driver, from an ideal edge at the pin. The arcs in the table are those of the rising edge.
 
 .. include:: integration_figures.rst
    :start-after: .. figures clocks begin
