@@ -1,8 +1,8 @@
-.. Written by scripts/integration_figures.py for release 4 (runs tile-7 and top-14) from build build/rel4, with the sign-off reports of /var/cache/likasi/rel4, the scan chain report of /var/cache/likasi/rel4 and the Liberty views in /var/cache/likasi/rel4/views.
+.. Written by scripts/integration_figures.py for release 4 (runs tile-7 and top-14, Liberty views remade by the scripts of 5660dc9) from build /var/cache/likasi/intfig5, with the sign-off reports of /var/cache/likasi/rel4, the scan chain report of /var/cache/likasi/rel4 and the Liberty views in /var/cache/likasi/views-probe/views.
 
 .. figures status begin
 
-In the sign-off of release 4 (runs tile-7 and top-14), the tile's verdict is SIGNOFF PASS and the top's SIGNOFF PASS. Over every mode and corner, the worst setup slack is +4.9 ps at the top (func, SS) and +91.6 ps in the tile (func, SS), and the worst hold slack is +9.2 ps at the top (func, FF) and +7.3 ps in the tile (func, FF).
+In the sign-off of release 4 (runs tile-7 and top-14, Liberty views remade by the scripts of 5660dc9), the tile's verdict is SIGNOFF PASS and the top's SIGNOFF PASS. Over every mode and corner, the worst setup slack is +4.9 ps at the top (func, SS) and +91.6 ps in the tile (func, SS), and the worst hold slack is +9.2 ps at the top (func, FF) and +7.3 ps in the tile (func, FF).
 
 Every item of both sign-offs passes.
 
@@ -24,63 +24,63 @@ Every item of both sign-offs passes.
      - 531.5
      - 24.5
      - 50
-     - 454.7 / 289.5
+     - 502.7 / 556.0
    * - ``clk``
      - TT
      - 385.7
      - 20.0
      - 50
-     - 326.3 / 216.6
+     - 363.4 / 405.1
    * - ``clk``
      - FF
      - 302.7
      - 19.8
      - 50
-     - 256.6 / 173.9
+     - 277.2 / 322.5
    * - ``pclk``
      - SS
      - 148.2
      - 22.9
      - 500
-     - 81.9 / 122.8
+     - 125.3 / 156.8
    * - ``pclk``
      - TT
      - 110.1
      - 24.9
      - 500
-     - 59.6 / 99.2
+     - 85.1 / 117.9
    * - ``pclk``
      - FF
      - 88.8
      - 26.4
      - 500
-     - 46.8 / 85.9
+     - 62.4 / 96.4
    * - tile ``clk``
      - SS
      - 283.9
      - 23.4
      - 50
-     - 221.8 / 268.8
+     - 275.0 / 307.3
    * - tile ``clk``
      - TT
      - 197.1
      - 17.5
      - 50
-     - 156.8 / 191.7
+     - 189.7 / 214.6
    * - tile ``clk``
      - FF
      - 148.2
      - 13.6
      - 50
-     - 119.8 / 148.8
+     - 141.6 / 161.8
 
-The rows are from the functional mode's sign-off of release 4 (runs tile-7 and top-14), and the arcs from the Liberty views that ``make views`` wrote from its databases. The top's clock skew in sign-off is 53.3 ps, and its clock pin slew at TT reaches 51.8 ps (``u_store.write_matrix[0]_reg/CLK``) against a limit of 60 ps. In the tile these are 32.3 ps and 45.7 ps. The worst port register of ``clk`` at the top at SS is ``u_staging.elem_valid[6]_reg``. In the views the minimum arc exceeds the maximum for ``clk`` at SS, ``clk`` at TT and ``clk`` at FF. The cause has not been found, so the chip's clock tree should be balanced to the mean insertion from sign-off, not to these arcs.
+The rows are from the functional mode's sign-off of release 4 (runs tile-7 and top-14, Liberty views remade by the scripts of 5660dc9), and the arcs from the Liberty views that ``make views`` wrote from its databases. The top's clock skew in sign-off is 53.3 ps, and its clock pin slew at TT reaches 51.8 ps (``u_store.write_matrix[0]_reg/CLK``) against a limit of 60 ps. In the tile these are 32.3 ps and 45.7 ps. The worst port register of ``clk`` at the top at SS is ``u_staging.elem_valid[6]_reg``.
 
 .. figures clocks end
 
 .. figures scan begin
 
-The top's own chains are listed in the chain report of the scan stitch of release 4 (runs tile-7 and top-14).
+The top's own chains are listed in the chain report of the scan stitch of release 4 (runs tile-7 and top-14, Liberty views remade by the scripts of 5660dc9).
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ The top's own chains are listed in the chain report of the scan stitch of releas
 
 .. figures ports begin
 
-In the top's sign-off of release 4 (runs tile-7 and top-14), the worst slack of each kind over every mode and corner is as follows.
+In the top's sign-off of release 4 (runs tile-7 and top-14, Liberty views remade by the scripts of 5660dc9), the worst slack of each kind over every mode and corner is as follows.
 
 .. list-table::
    :header-rows: 1
