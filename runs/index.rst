@@ -336,3 +336,25 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - not reported
      - :doc:`top-eco-8`
+   * - tile-8
+     - 2371756
+     - sign-off (GDS), record
+     - +89.2
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 4,121
+     - not reported
+     - :doc:`top-15`
+   * - top-15
+     - 2371756
+     - global route (stopped in detailed route)
+     - -163.8
+     - not reported
+     - -6.9 (FF)
+     - not reported
+     - not run
+     - not reported
+     - not reported
+     - :doc:`top-15`
