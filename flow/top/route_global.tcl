@@ -55,6 +55,16 @@ global_route -start_incremental
 repair_hold_func_shift 10 5 1
 legalize_and_reroute $build/reports/12_congestion_hold.rpt
 
+# setup again after the hold rounds
+# The hold repair judges its buffer before the net behind it has a route again. In run top-15 it put an
+# HB4xp67 on rst_n ahead of the reset repeater, and the reset paths lost 192 ps at SS (setup -163.8 ps).
+# This round resizes or removes such buffers (that one became a BUFx4_ASAP7_75t_L, and setup came to
+# +5.0 ps in run top-16), and the ECO pads the hold it leaves short at the endpoints.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+legalize_and_reroute $build/reports/12_congestion_setup.rpt
+
 check_placement -verbose
 global_connect
 check_supplies
