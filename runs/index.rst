@@ -358,3 +358,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - not reported
      - :doc:`top-15`
+   * - top-eco-9
+     - 2371756 and an uncommitted reroute change (ECO) on top-14's routed top
+     - ECO, detailed route
+     - +13.2 (ECO report), -4.7 (flat)
+     - 0
+     - +6.2 (FF, ECO report), -2.6 (flat, into the tiles)
+     - not reported
+     - 0
+     - not reported
+     - not reported
+     - :doc:`top-eco-9`
