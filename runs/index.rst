@@ -369,3 +369,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - not reported
      - :doc:`top-eco-9`
+   * - top-16
+     - e538c0e from global route, on top-15's repair database
+     - ECO, GDS (sign-off not run)
+     - +0.1 (ECO report)
+     - 0
+     - -2.1 (FF), -14.0 (shift, ECO report)
+     - not reported
+     - 0
+     - not reported
+     - not reported
+     - :doc:`top-16`

@@ -12,7 +12,7 @@ Release 4 (runs tile-7 and top-14, record runs/release-4.rst) gives the figures 
 
 `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS under `--release` (28 checks), and so has the top (30 checks). Two of the team's own checks fail on this build and are listed in signoff/pending with their figures: `make targets` on the tile clock window, and `make flat-timing` on one store data input at SS. `make signoff` therefore exits with an error.
 
-Since release 4, main has changed the top's ECO (commit 2371756: hold buffers of endpoints fed by one input port go behind the port, and every candidate is judged with the routed slew) and the scripts of the hand-off views (commit 5660dc9). Neither is part of release 4's build. A clean `make signoff` of 2371756 (runs tile-8 and top-15, runs/top-15.rst) gave the tile SIGNOFF PASS under `--record`, and its top was stopped in detailed routing after its global route missed setup by 163.8 ps at SS, so release 4 stays the signed-off build.
+Since release 4, main has changed the top's ECO (commit 2371756: hold buffers of endpoints fed by one input port go behind the port, and every candidate is judged with the routed slew) and the scripts of the hand-off views (commit 5660dc9). Neither is part of release 4's build. A clean `make signoff` of 2371756 (runs tile-8 and top-15, runs/top-15.rst) gave the tile SIGNOFF PASS under `--record`, and its top was stopped in detailed routing after its global route missed setup by 163.8 ps at SS. Commit e538c0e changed the top's global route for that (run top-16), and no clean build of it has been made, so release 4 stays the signed-off build.
 
 RTL freeze is declared at commit 42edb99. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -79,6 +79,6 @@ Open (each miss is a row of signoff/pending with its figure, from run top-14):
 
 - The tiles' registers land +41.5 to +54.2 ps from the top's register mean at SS (`make targets`, limit 50, tiles 0, 1, 4 and 5 over) and +18.4 to +24.6 ps at FF, because the clock tree stage aligns them on placement estimates that read the register tree 38 ps late. Three corrections have missed: alignment on the estimates alone (runs top-9 to top-11, +50.9 to +62.1 ps), delay stages added after routing (run top-eco-3, store inputs 76.6 ps short of setup) and a 40 ps lead at the tree stage (run top-12, window met at SS but setup 81.8 ps short before the ECO after a hold buffer on the isolate register). It stays open with this figure. In release 3 (run top-13) the same flow gave +39.6 to +52.0 ps.
 - Flat timing misses setup at SS by 8.7 ps on one endpoint, from `store_data[13]` to `u_store.write_data[13]_reg`, and meets everything else (hold +7.3 ps at FF, inside the tiles). Flat timing counts the port budgets from the mean over the top's and the tiles' registers, 546.7 ps at SS, which is 15.2 ps later than the top's own mean that sign-off uses, because of the late tile registers above. Three ECO changes on run top-14's routed top have missed: 26 ps of setup margin on paths from the ports (run top-eco-7, -8.2 ps), the routed slew assigned to each hold buffer's input while it is judged (same choice of buffer), and hold buffers placed behind the input port instead of at the endpoint (run top-eco-8, -4.7 ps at SS on three endpoints and -1.9 ps hold into the tiles at FF). The cause read from those runs is that the ECO routes every signal net again after judging its buffers. The long port nets and the clock root are drawn anew, and the clock root's capacitance went from 19.8 fF to 13.6 fF in one run and 19.5 fF in the other, which moved the tiles' clocks by about 20 ps and the flat frame with them. A reroute that keeps the clock nets' wires (run top-eco-9) kept the clock root as routed and read the same as run top-eco-8, so the routed database itself puts the tiles late, and the fix lies with the tile clock window above. It stays open with release 4's figure.
-- The global route stage's hold repair can put a hold buffer where it drives a long net. In run top-15 it put an HB4xp67 on `rst_n` ahead of the reset repeater, which cost the clk domain's reset paths 192 ps at SS (setup -163.8 ps at global route), although it ran with a setup margin of 5 ps. The ECO cannot recover that, and the stage was not changed.
+- The global route stage's hold repair can put a hold buffer where it drives a long net. In run top-15 it put an HB4xp67 on `rst_n` ahead of the reset repeater, which cost the clk domain's reset paths 192 ps at SS (setup -163.8 ps at global route), although it ran with a setup margin of 5 ps. The ECO cannot recover that. Commit e538c0e adds a setup round after the hold rounds, which brought the same database to +5.0 ps at global route (run top-16). That top then left 19 store data endpoints without a hold buffer, for lack of setup at SS, and missed hold at FF by 2.1 ps in func and 14.0 ps in shift in the ECO's own report, so the store inputs' window between setup and hold is open again in that build. No clean build of e538c0e has been made.
 - Runs on this machine were not always bit-reproducible between build folders. In release 3 two folders gave clock tree databases that differ in rounding, and one global route then stopped with GRT-0228 (an edge usage of 65535). In release 4 the tile and the top's global route repeated release 3's figures, and the top's detailed route did not (setup before the ECO -4.3 ps at SS against +1.1). In run tile-8 the tile matched release 4 up to its clock tree and then mirrored one instance fewer in its repair stage (12,752 against 12,753), and every later database of both levels differed, down to the top's global route above. Whether that is a fault of the tool was not established.
 - Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins. The top's ports show no difference, since the clamps hold the tile outputs and the tiles are reset again before isolation is released, which was argued from the RTL and not proved. The exit bench judges every `clk` edge against the sequencer state of the cycle that it ends. The tile clock pins must not rise at an edge that ends a cycle in OFF, WAIT_GOOD or ISOLATE, and must rise once at an edge that ends a cycle in RESET or ON. With the tile clock gates' enable tied to 1 in a copy of the repository, `make exit-rtl` fails the power test at the first edge after reset (`tile clk pins 11111111 rose at the edge that ends a cycle in OFF, expected 00000000 at 36.0 ns (cycle 36)`). With the enable also set in ISOLATE, where `power_request` and `power_good` are both high, it fails at both ISOLATE cycles of the run, and with the enable cleared in RESET it fails at the first RESET cycle. The check passes on the RTL and on both netlists (release 4). CI runs the exit tests on the RTL (`make exit-rtl`, about 3 minutes, most of it spent by Icarus in the tiles' AND-XOR trees), and `make signoff` runs them on every level. In the tile's release run two survive, 24 (row 60's write also lands on row 61) and 96 (the array's element valid register without its reset), because a release judges the tile through the top bench alone. The tile's own bench catches both (runs rows and resets), and the top never gives the tile such inputs: it writes rows 0 to 63 in order, with row 61 one cycle after row 60 and no element accepted in between, and no element reaches a tile in the last cycle of its reset. That was found by reading the RTL and by a port monitor on the seven top bench runs (runs/release-1.rst), and it is not proved.
