@@ -71,7 +71,7 @@ SRAM figures rest on the kit's typical-only SRAM model with 10% derates, and the
 
 ## Closed and open
 
-Closed: the specification, interface and review table (five reviews, the last of delay stages added to the top's clock after routing, which were then left out); the RTL of every unit, frozen at 42edb99; the testbench with its seven runs and the tile's own bench, passing under `signoff` on RTL and on both netlists of both levels; the exit benches (`make exit-tests`: the power cycle with the tiles' outputs and state unknown while off and every tile clock edge judged against the power sequencer's state, and March C- with a stuck bit planted in one SRAM), passing on the final netlists; both levels from synthesis to GDS at full size in one `make signoff`, with the top's ECO in the chain; both levels with SIGNOFF PASS under `--release` from one clean build (release 4); the top's IR drop, electrical limits, port register skew, placement, routing, DRC and LVS; the top's clock built as structure (root at the pin, tile branch, tool tree, balance pass); the far lanes' port flops held beside their pins; the flop swap, extraction, fill, stream and synthesis mapping scripts shared by both levels; the ECO stage in the chain to GDS at both levels, routing to 0 violations on the top, with hold delay placed at the endpoints on extracted wires, which met setup and hold in every mode and corner, the clock limits and the slew limit at the top (run top-14); the hand-off views (`make views`), whose clock tree path arcs are measured at the registers as sign-off measures them (the tool's own arcs put the top's minimum above its maximum at every corner, because it ranked SRAM and tile clock pins with the registers), integration notes, bump map and IR note in doc/; the team's own checks: the four-state simulation, the scan flush of every chain of both levels, the floorplan check, flat timing across the hierarchy and the target checks, each seen to fail once on a bad input.
+Closed: the specification, interface and review table (five reviews, the last of delay stages added to the top's clock after routing, which were then left out); the RTL of every unit, frozen at 42edb99; the testbench with its seven runs and the tile's own bench, passing under `signoff` on RTL and on both netlists of both levels; the exit benches (`make exit-tests`: the power cycle with the tiles' outputs and state unknown while off and every tile clock edge judged against the power sequencer's state, and March C- with a stuck bit planted in one SRAM), passing on the final netlists; both levels from synthesis to GDS at full size in one `make signoff`, with the top's ECO in the chain; both levels with SIGNOFF PASS under `--release` from one clean build (release 4); the top's IR drop, electrical limits, port register skew, placement, routing, DRC and LVS; the top's clock built as structure (root at the pin, tile branch, tool tree, balance pass); the far lanes' port flops held beside their pins; the flop swap, extraction, fill, stream and synthesis mapping scripts shared by both levels; the ECO stage in the chain to GDS at both levels, routing to 0 violations on the top, with hold delay placed at the endpoints on extracted wires (behind the input port since commit 2371756 for an endpoint fed by one port alone), which met setup and hold in every mode and corner, the clock limits and the slew limit at the top (run top-14); the hand-off views (`make views`), whose clock tree path arcs are measured at the registers as sign-off measures them (the tool's own arcs put the top's minimum above its maximum at every corner, because it ranked SRAM and tile clock pins with the registers), integration notes, bump map and IR note in doc/; the team's own checks: the four-state simulation, the scan flush of every chain of both levels, the floorplan check, flat timing across the hierarchy and the target checks, each seen to fail once on a bad input.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs `signoff run` on the tile beside the top's flow and then on the top, and runs the team's own checks. In release 4 the tile took 62 minutes to GDS at 8 threads and the top 92 minutes, 39 of them in its ECO at 8 threads, and the top's sign-off 15 minutes after the top's GDS. `signoff` refuses `--record` and `--release` in one run, so `make record` writes the figures of runs/signoff.csv and `make release` then runs the release bars, each on what `make signoff` built.
 
