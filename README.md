@@ -12,7 +12,7 @@ Release 4 (runs tile-7 and top-14, record runs/release-4.rst) gives the figures 
 
 `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS under `--release` (28 checks), and so has the top (30 checks). Two of the team's own checks fail on this build and are listed in signoff/pending with their figures: `make targets` on the tile clock window, and `make flat-timing` on one store data input at SS. `make signoff` therefore exits with an error.
 
-Since release 4, main has changed the top's ECO (commit 2371756: hold buffers of endpoints fed by one input port go behind the port, and every candidate is judged with the routed slew) and the scripts of the hand-off views (commit 5660dc9). Neither is part of release 4's build. A clean `make signoff` of 2371756 (runs tile-8 and top-15, runs/top-15.rst) gave the tile SIGNOFF PASS under `--record`, and its top was stopped in detailed routing after its global route missed setup by 163.8 ps at SS. Commit e538c0e changed the top's global route for that (run top-16), and no clean build of it has been made, so release 4 stays the signed-off build.
+Since release 4, main has changed the top's ECO (commit 2371756: hold buffers of endpoints fed by one input port go behind the port, and every candidate is judged with the routed slew), the scripts of the hand-off views (commit 5660dc9) and the top's global route (commit e538c0e: a setup round after the hold rounds). None of them is part of release 4's build. A clean `make signoff` of 2371756 (runs tile-8 and top-15) gave the tile SIGNOFF PASS under `--record`, and its top was stopped in detailed routing after its global route missed setup by 163.8 ps at SS. The same top taken on from its repair stage with e538c0e (run top-16) met setup at global route and then missed hold at FF in the ECO's own report. No clean build of e538c0e has been made, so release 4 stays the signed-off build, and `make signoff` on main has not been shown to reach SIGNOFF PASS.
 
 RTL freeze is declared at commit 42edb99. Later RTL changes need a reason from a report, a review or a failing test.
 
