@@ -60,6 +60,6 @@ The long nets are drawn again as well. The net from ``input5051`` to ``u_store.w
 Decision
 --------
 
-The change is kept, since it judges the store inputs on nets that the ECO does not edit and raises setup and shift hold in the top's frame on the same routed database. It does not close flat timing. The spread comes from the full reroute, which draws the clock root and the long port nets again after the ECO has judged them, and from the tile clock window that the clock tree stage leaves open (listed under ``targets``). A reroute that keeps the clock nets' wires was not tried.
+The change is kept, since it judges the store inputs on nets that the ECO does not edit and raises setup and shift hold in the top's frame on the same routed database. It does not close flat timing. The spread comes from the full reroute, which draws the clock root and the long port nets again after the ECO has judged them, and from the tile clock window that the clock tree stage leaves open (listed under ``targets``). A reroute that keeps the clock nets' wires was not tried in this run.
 
 Run top-eco-9 later kept the clock wires through the reroute and read the same figures, so the routed database itself puts the tiles this late, and run top-eco-7's reroute had shortened the clock root by chance.
