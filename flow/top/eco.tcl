@@ -291,6 +291,7 @@ proc pad_hold_endpoints {hold_margin setup_margin port_setup_margin endpoints pr
     set padded 0
     set short 0
     set skipped 0
+    set narrowed 0
     dict for {name hold} $endpoints {
         set pin [dict get $hold pin]
         set path [worst_path $pin max ss]
@@ -299,11 +300,11 @@ proc pad_hold_endpoints {hold_margin setup_margin port_setup_margin endpoints pr
             continue
         }
         set setup [get_property $path slack]
-        set margin $setup_margin
+        set margins [list $setup_margin]
         set load $pin
         set start [get_property $path startpoint]
         if {[$start is_top_level_port]} {
-            set margin $port_setup_margin
+            set margins [list $port_setup_margin $setup_margin]
             set starts [get_fanin -to $pin -flat -startpoints_only -trace_arcs timing]
             if {[llength $starts] == 1 && [get_full_name [lindex $starts 0]] eq [get_full_name $start]
                 && [llength [get_fanout -from $start -flat -endpoints_only -trace_arcs timing]] == 1} {
@@ -322,30 +323,40 @@ proc pad_hold_endpoints {hold_margin setup_margin port_setup_margin endpoints pr
         insert_buffer -buffer_cell [lindex $candidates 0] -load_pins $load -location $location -buffer_name ${prefix}_$padded
         set inst [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
         set buffer [$inst getName]
+        # Sign-off's hold comes before the flat budgets' margin: where no candidate keeps the port
+        # margin, the endpoint keeps the ordinary one (19 store data endpoints in run top-16).
         set kept {}
         set met 0
-        foreach master $candidates {
-            if {[[$inst getMaster] getName] ne $master} {
-                $inst swapMaster [[ord::get_db] findMaster $master]
+        foreach margin $margins {
+            foreach master $candidates {
+                if {[[$inst getMaster] getName] ne $master} {
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                }
+                assign_input_slews [get_pins $buffer/A] $slews
+                if {$setup - [cell_delay [worst_path $pin max ss] $buffer] < $margin} {
+                    break
+                }
+                set kept $master
+                set met 1
+                foreach corner {ss tt ff} {
+                    if {![dict exists $hold $corner]} {
+                        continue
+                    }
+                    set early [dict get $hold $corner]
+                    if {$early < $hold_margin && $early + [cell_delay [worst_path $pin min $corner] $buffer] < $hold_margin} {
+                        set met 0
+                    }
+                }
+                if {$met} {
+                    break
+                }
             }
-            assign_input_slews [get_pins $buffer/A] $slews
-            if {$setup - [cell_delay [worst_path $pin max ss] $buffer] < $margin} {
+            if {$kept ne ""} {
                 break
             }
-            set kept $master
-            set met 1
-            foreach corner {ss tt ff} {
-                if {![dict exists $hold $corner]} {
-                    continue
-                }
-                set early [dict get $hold $corner]
-                if {$early < $hold_margin && $early + [cell_delay [worst_path $pin min $corner] $buffer] < $hold_margin} {
-                    set met 0
-                }
-            }
-            if {$met} {
-                break
-            }
+        }
+        if {$kept ne "" && $margin < [lindex $margins 0]} {
+            incr narrowed
         }
         if {$kept eq ""} {
             # taken out by hand, because remove_buffers inside the incremental global route stopped
@@ -367,12 +378,12 @@ proc pad_hold_endpoints {hold_margin setup_margin port_setup_margin endpoints pr
         if {!$met} {
             incr short
         }
-        puts [format "%s: %s at %s, hold %s ps at SS TT FF and setup %.1f ps at SS before" $name $kept [get_full_name $load] \
-            [join [lmap corner {ss tt ff} {expr {[dict exists $hold $corner] ? [format %.1f [dict get $hold $corner]] : "-"}}]] $setup]
+        puts [format "%s: %s at %s, hold %s ps at SS TT FF and setup %.1f ps at SS before, %s ps kept" $name $kept [get_full_name $load] \
+            [join [lmap corner {ss tt ff} {expr {[dict exists $hold $corner] ? [format %.1f [dict get $hold $corner]] : "-"}}]] $setup $margin]
         incr padded
     }
     sta::remove_delay_slew_annotations
-    puts "$padded endpoints padded within $hold_margin ps of hold, $short of them still short, $skipped left for lack of setup, [llength $untimed] without a setup path"
+    puts "$padded endpoints padded within $hold_margin ps of hold, $short of them still short, $narrowed of them behind ports with the ordinary setup margin only, $skipped left for lack of setup, [llength $untimed] without a setup path"
     return $untimed
 }
 
@@ -388,7 +399,8 @@ upsize_clock_leaves 55
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100
 # Flat timing counts the port budgets from the mean over the top's and the tiles' registers, which lay
-# 15.2 ps after the top's own mean at SS in release 4, so an endpoint behind an input port keeps 26 ps.
+# 15.2 ps after the top's own mean at SS in release 4, so an endpoint behind an input port keeps 26 ps
+# where a hold buffer fits within that, and 10 ps where none does.
 read_mode shift
 set shift_slacks [hold_slacks 10]
 read_mode func
