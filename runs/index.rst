@@ -380,3 +380,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - not reported
      - :doc:`top-16`
+   * - top-eco-10
+     - 80bba34 (ECO) on top-16's routed top
+     - ECO, stopped in detailed route
+     - not reported
+     - not reported
+     - 17 store data endpoints without a hold buffer (ECO log)
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - :doc:`top-eco-10`
