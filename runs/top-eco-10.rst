@@ -1,7 +1,7 @@
 top-eco-10: the port margin as a preference, on run top-16's routed top
 =======================================================================
 
-Commands: the ECO stage of commit 80bba34 (4 threads) on run top-16's routed database and its extraction, in a separate build folder, stopped in detailed routing after 30 minutes of routing to free the cores for two clean builds. An OpenSTA session on the same routed database and extraction (func mode, SS and FF) reported the store data paths below. Fill, GDS and sign-off were not run.
+Commands: the ECO stage of commit 80bba34 (4 threads) on run top-16's routed database and its extraction, in a separate build folder, stopped in detailed routing after 30 minutes of routing to free the cores for two clean builds. An OpenSTA session on the same routed database and extraction (func mode, SS and FF) reported the store data paths below, and one more on release 4's routed top (run top-14) for comparison. Fill, GDS and sign-off were not run.
 
 Cause and trial
 ---------------
@@ -26,7 +26,7 @@ The port budgets count from the register whose clock arrival is the mean, ``u_st
    clkbuf_leaf_9_clk/Y (BUFx8)   105.2 ps at SS, 74.3 ps at FF
    clkpad_896202/Y (BUFx4)        78.5 ps at SS, 55.6 ps at FF
 
-Wire and slew dominate these two stages, so they keep about 70% of their SS delay at FF, while the reference's path of cells keeps about half. The balance pass pads leaves at SS only, so this branch is balanced at SS and late at FF. The store inputs' window between setup at SS and hold at FF closes by the 141 ps swing. In release 4 the same endpoints had 70 to 90 ps of hold at SS and 95 to 125 ps of setup, and every one was padded.
+Wire and slew dominate these two stages, so they keep about 70% of their SS delay at FF, while the reference's path of cells keeps about half. The balance pass pads leaves at SS only, so this branch is balanced at SS and late at FF. The store inputs' window between setup at SS and hold at FF closes by the 141 ps swing. Release 4's routed top, read the same way, has the same structure: the store registers lie 89.2 ps before its reference (``u_staging.g_lane[2].stage_b_data[36]_reg``, 574.9 ps) at SS and 65.8 ps after it (281.3 ps) at FF, through the same leaf (38 fF, 88.8 ps of slew at SS) and a BUFx4 pad of 77.8 ps. There the data paths fitted the window: ``store_data[13]`` had 118.9 ps of setup at SS and -1.2 ps of hold at FF before the ECO, while run top-16's path carries two HB4xp67 from the global route stage's hold repair (105.6 and 121.8 ps at SS) and keeps 33.2 ps of setup. Every store endpoint of release 4 was padded.
 
 Decision
 --------
