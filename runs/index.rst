@@ -391,3 +391,25 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - not reported
      - :doc:`top-eco-10`
+   * - tile-9
+     - 57ef9f9
+     - sign-off (GDS), record
+     - +91.6
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 4,121
+     - not reported
+     - :doc:`top-17`
+   * - top-17
+     - 57ef9f9 (branch tile-lead), from global route 25ef6d2
+     - ECO, stopped in detailed route
+     - -45.5 (routed), +23.3 (ECO report)
+     - -1,871.8 (routed)
+     - 40 endpoints short after padding (ECO log)
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - :doc:`top-17`
