@@ -18,7 +18,7 @@ The clean build of 80bba34 beside it mirrored 12,752 instances, and its tile DEF
 Cause and trial
 ---------------
 
-The tiles' registers land about 45 ps later against the top's register mean after routing than the clock tree stage puts them on placement estimates (runs top-10 to top-12). Commit 57ef9f9 aims them 45 ps early at that stage. The stage added two delay stages ahead of the register tree, exactly as in run top-12:
+The tiles' registers land about 45 ps later against the top's register mean after routing than the clock tree stage puts them on placement estimates (runs top-10 to top-12). Commit 57ef9f9 aims them 45 ps early at that stage: it adds 45 ps to the offset that the alignment loop in ``flow/top/cts.tcl`` steers to zero, the change of commit fd1b185 with 45 in place of 40, and is not on main. The stage added two delay stages ahead of the register tree, exactly as in run top-12:
 
 .. code-block:: text
 
