@@ -1,7 +1,7 @@
 top-17: a clean build with the tiles aimed 45 ps early (and run tile-9)
 =======================================================================
 
-Commands: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 57ef9f9 (branch tile-lead, not merged) with build/ empty. Its top stopped in the global route stage with GRT-0228, and ``make top-gds`` then ran again from that stage after commit 25ef6d2 (the setup round keeps every buffer). That run was stopped in the ECO's detailed routing, once the ECO's own hold figures showed that it would fail sign-off, to give its cores to run top-18. A second clean build, of commit 80bba34 (main, without the lead), ran beside it and was stopped in the top's placement, as told below.
+Commands: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 57ef9f9 (branch tile-lead, not merged) with build/ empty. Its top stopped in the global route stage with GRT-0228, and ``make top-gds`` then ran again from that stage after commit 25ef6d2 (the setup round runs with ``-skip_buffer_removal``; commit 0113534 on main). That run was stopped in the ECO's detailed routing, once the ECO's own hold figures showed that it would fail sign-off, to give its cores to run top-18. A second clean build, of commit 80bba34 (main, without the lead), ran beside it and was stopped in the top's placement, as told below.
 
 Tile (run tile-9)
 -----------------
@@ -37,7 +37,13 @@ The setup round that commit e538c0e added after the hold rounds stopped at its f
        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -19.952 |  -374448.6 |     -198.9 |     49 | u_store.u_write_gate.u_icg/ENA
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (454, 241) usage=65535 limit=3300
 
-A usage of 65535 reads as a count that fell below zero. Release 3 stopped once with the same error. Commit 25ef6d2 runs the round with ``-skip_buffer_removal``, since buffer removal is its one move that takes routed nets out of the incremental router; the cause was inferred from the log and not traced in the tool. From the same repair database the stage then ended at ``worst slack max 5.48`` and ``worst slack min -12.89`` (the store data inputs at FF).
+A usage of 65535 reads as a count that fell below zero. Release 3 stopped once with the same error. Commit 25ef6d2 runs the round with ``-skip_buffer_removal``, on the guess that buffer removal, which takes routed nets out of the incremental router, underflowed the count. From the same repair database the stage then passed and ended at ``worst slack max 5.48`` and ``worst slack min -12.89`` (the store data inputs at FF). The round still reported buffers removed by its other moves:
+
+.. code-block:: text
+
+   final |       7 |      13 |        0 |      0 |     0 |    +0.0% |    5.485 |  -374396.4 |        0.0 |      0 | u_staging.g_lane\[3\].stage_e6_data\[44\]_reg/D
+
+So the option is not shown to be the cure, and the cause was not traced in the tool.
 
 Routed top and ECO
 ------------------
@@ -71,4 +77,4 @@ The routed top missed setup by 45.5 ps at SS on 77 endpoints, all of the lanes' 
 Decision
 --------
 
-The lead stays off main (branch tile-lead). It is the fourth correction of the tile clock window that missed. With the lead, the repair stage put the same hold buffer on the isolate net as in run top-12 (which endpoint asked for it was not traced), and the ECO ran short of hold at the store and lane inputs. The GRT-0228 fix is kept on main, since the round may remove buffers on any database.
+The lead stays off main (branch tile-lead). It is the fourth correction of the tile clock window that missed. With the lead, the repair stage put the same hold buffer on the isolate net as in run top-12 (which endpoint asked for it was not traced), and the ECO ran short of hold at the store and lane inputs. The option is kept on main, where it changed nothing that run top-18 could see, while the stop is not understood.

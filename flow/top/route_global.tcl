@@ -60,10 +60,11 @@ legalize_and_reroute $build/reports/12_congestion_hold.rpt
 # HB4xp67 on rst_n ahead of the reset repeater, and the reset paths lost 192 ps at SS (setup -163.8 ps).
 # This round resizes or removes such buffers (that one became a BUFx4_ASAP7_75t_L, and setup came to
 # +5.0 ps in run top-16), and the ECO pads the hold it leaves short at the endpoints.
-# The round keeps every buffer. On the first top with the tiles aimed 45 ps early it stopped at its
-# first move with GRT-0228 (a horizontal edge usage of 65535, which reads as a count fallen below
-# zero). Buffer removal is the round's one move that takes routed nets out of the incremental router;
-# that it is the cause was inferred from the log and not traced in the tool.
+# The round runs without its buffer-removal move (-skip_buffer_removal). Without the option, on the
+# first top with the tiles aimed 45 ps early, it stopped at its first move with GRT-0228 (a horizontal
+# edge usage of 65535, which reads as a count fallen below zero). With it the same database passed,
+# and the round still reported 7 buffers removed by its other moves (run top-17), so the option is not
+# shown to be the cure; the cause was not traced in the tool.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
