@@ -413,3 +413,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - not reported
      - :doc:`top-17`
+   * - top-18
+     - 0113534 from global route, on release 4's repair database
+     - sign-off (GDS), record
+     - +8.6
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 2,695 (sign-off's cell area)
+     - not reported
+     - :doc:`top-18`

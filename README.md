@@ -12,7 +12,7 @@ Release 4 (runs tile-7 and top-14, record runs/release-4.rst) gives the figures 
 
 `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. The tile has SIGNOFF PASS under `--release` (28 checks), and so has the top (30 checks). Two of the team's own checks fail on this build and are listed in signoff/pending with their figures: `make targets` on the tile clock window, and `make flat-timing` on one store data input at SS. `make signoff` therefore exits with an error.
 
-Since release 4, main has changed the top's ECO (commit 2371756: hold buffers of endpoints fed by one input port go behind the port, and every candidate is judged with the routed slew), the scripts of the hand-off views (commit 5660dc9) and the top's global route (commit e538c0e: a setup round after the hold rounds). None of them is part of release 4's build. A clean `make signoff` of 2371756 (runs tile-8 and top-15) gave the tile SIGNOFF PASS under `--record`, and its top was stopped in detailed routing after its global route missed setup by 163.8 ps at SS. The same top taken on from its repair stage with e538c0e (run top-16) met setup at global route and then missed hold at FF in the ECO's own report. No clean build of e538c0e has been made, so release 4 stays the signed-off build, and `make signoff` on main has not been shown to reach SIGNOFF PASS.
+Since release 4, main has changed the top's ECO (commit 2371756: hold buffers of endpoints fed by one input port go behind the port, and every candidate is judged with the routed slew; commit 80bba34: where no hold buffer keeps the port's 26 ps of setup, the endpoint keeps the ordinary 10 ps), the scripts of the hand-off views (commit 5660dc9) and the top's global route (commit e538c0e: a setup round after the hold rounds; commit 0113534: that round runs without its buffer-removal move, after GRT-0228 stopped it in run top-17). None of them is part of release 4's build. No clean `make signoff` of main's head has been completed. Clean builds of the same commits gave the tile in one of two forms (12,752 or 12,753 mirrored instances in its repair stage, each twice), and the top follows the tile. On the form of release 4, main's flow gives the top the same inputs as release 4's up to its repair stage, and run top-18 took release 4's repair database through main's global route and ECO to sign-off: SIGNOFF PASS at both levels under `--record` (tile 27 checks, top 29; top setup +8.6 ps at SS, hold +7.1 ps at FF), the team's four-state, exit, scan and floorplan checks passing, and flat timing and the tile window missing as in release 4 (flat timing -4.7 ps setup at SS on three store data inputs and -1.9 ps hold into the tiles at FF on 29 endpoints, as run top-eco-8 gave on the same routed top; the tiles' registers +59.0 to +71.5 ps from the top's register mean at SS, all eight over, about 17 ps later than in release 4, whose ECO reroute happened to shorten the clock root). That build copied release 4's tile and first top stages instead of building them, so it is not a clean `make signoff`. On the other form (runs tile-8, top-15, top-16 and top-eco-10), the store's write data inputs are left short of hold at FF, as told under Open. Release 4 therefore stays the signed-off build.
 
 RTL freeze is declared at commit 42edb99. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -77,8 +77,9 @@ Closed: the specification, interface and review table (five reviews, the last of
 
 Open (each miss is a row of signoff/pending with its figure, from run top-14):
 
-- The tiles' registers land +41.5 to +54.2 ps from the top's register mean at SS (`make targets`, limit 50, tiles 0, 1, 4 and 5 over) and +18.4 to +24.6 ps at FF, because the clock tree stage aligns them on placement estimates that read the register tree 38 ps late. Three corrections have missed: alignment on the estimates alone (runs top-9 to top-11, +50.9 to +62.1 ps), delay stages added after routing (run top-eco-3, store inputs 76.6 ps short of setup) and a 40 ps lead at the tree stage (run top-12, window met at SS but setup 81.8 ps short before the ECO after a hold buffer on the isolate register). It stays open with this figure. In release 3 (run top-13) the same flow gave +39.6 to +52.0 ps.
-- Flat timing misses setup at SS by 8.7 ps on one endpoint, from `store_data[13]` to `u_store.write_data[13]_reg`, and meets everything else (hold +7.3 ps at FF, inside the tiles). Flat timing counts the port budgets from the mean over the top's and the tiles' registers, 546.7 ps at SS, which is 15.2 ps later than the top's own mean that sign-off uses, because of the late tile registers above. Three ECO changes on run top-14's routed top have missed: 26 ps of setup margin on paths from the ports (run top-eco-7, -8.2 ps), the routed slew assigned to each hold buffer's input while it is judged (same choice of buffer), and hold buffers placed behind the input port instead of at the endpoint (run top-eco-8, -4.7 ps at SS on three endpoints and -1.9 ps hold into the tiles at FF). The cause read from those runs is that the ECO routes every signal net again after judging its buffers. The long port nets and the clock root are drawn anew, and the clock root's capacitance went from 19.8 fF to 13.6 fF in one run and 19.5 fF in the other, which moved the tiles' clocks by about 20 ps and the flat frame with them. A reroute that keeps the clock nets' wires (run top-eco-9) kept the clock root as routed and read the same as run top-eco-8, so the routed database itself puts the tiles late, and the fix lies with the tile clock window above. It stays open with release 4's figure.
-- The global route stage's hold repair can put a hold buffer where it drives a long net. In run top-15 it put an HB4xp67 on `rst_n` ahead of the reset repeater, which cost the clk domain's reset paths 192 ps at SS (setup -163.8 ps at global route), although it ran with a setup margin of 5 ps. The ECO cannot recover that. Commit e538c0e adds a setup round after the hold rounds, which brought the same database to +5.0 ps at global route (run top-16). That top then left 19 store data endpoints without a hold buffer, for lack of setup at SS, and missed hold at FF by 2.1 ps in func and 14.0 ps in shift in the ECO's own report, so the store inputs' window between setup and hold is open again in that build. No clean build of e538c0e has been made.
-- Runs on this machine were not always bit-reproducible between build folders. In release 3 two folders gave clock tree databases that differ in rounding, and one global route then stopped with GRT-0228 (an edge usage of 65535). In release 4 the tile and the top's global route repeated release 3's figures, and the top's detailed route did not (setup before the ECO -4.3 ps at SS against +1.1). In run tile-8 the tile matched release 4 up to its clock tree and then mirrored one instance fewer in its repair stage (12,752 against 12,753), and every later database of both levels differed, down to the top's global route above. Whether that is a fault of the tool was not established.
+- The tiles' registers land +41.5 to +54.2 ps from the top's register mean at SS (`make targets`, limit 50, tiles 0, 1, 4 and 5 over) and +18.4 to +24.6 ps at FF, because the clock tree stage aligns them on placement estimates that read the register tree 38 ps late. Four corrections have missed: alignment on the estimates alone (runs top-9 to top-11, +50.9 to +62.1 ps), delay stages added after routing (run top-eco-3, store inputs 76.6 ps short of setup), a 40 ps lead at the tree stage (run top-12, window met at SS but setup 81.8 ps short before the ECO after a hold buffer on the isolate register) and a 45 ps lead with the setup round after global route (run top-17, branch tile-lead: the same hold buffer, which global route read within its margin, setup 45.5 ps short on the routed top, and 40 endpoints still short of hold after the ECO). It stays open with this figure. Main's flow on release 4's routed top (run top-18) gives +59.0 to +71.5 ps at SS and +32.8 to +38.9 ps at FF. In release 3 (run top-13) the same flow gave +39.6 to +52.0 ps.
+- Flat timing misses setup at SS by 8.7 ps on one endpoint, from `store_data[13]` to `u_store.write_data[13]_reg`, and meets everything else (hold +7.3 ps at FF, inside the tiles). Flat timing counts the port budgets from the mean over the top's and the tiles' registers, 546.7 ps at SS, which is 15.2 ps later than the top's own mean that sign-off uses, because of the late tile registers above. Three ECO changes on run top-14's routed top have missed: 26 ps of setup margin on paths from the ports (run top-eco-7, -8.2 ps), the routed slew assigned to each hold buffer's input while it is judged (same choice of buffer), and hold buffers placed behind the input port instead of at the endpoint (run top-eco-8, -4.7 ps at SS on three endpoints and -1.9 ps hold into the tiles at FF). The cause read from those runs is that the ECO routes every signal net again after judging its buffers. The long port nets and the clock root are drawn anew, and the clock root's capacitance went from 19.8 fF to 13.6 fF in one run and 19.5 fF in the other, which moved the tiles' clocks by about 20 ps and the flat frame with them. A reroute that keeps the clock nets' wires (run top-eco-9) kept the clock root as routed and read the same as run top-eco-8, so the routed database itself puts the tiles late, and the fix lies with the tile clock window above. It stays open with release 4's figure. Main's flow on release 4's routed top (run top-18) gives -4.7 ps setup at SS on three store data inputs and -1.9 ps hold into the tiles at FF on 29 endpoints.
+- The global route stage's hold repair can put a hold buffer where it drives a long net. In run top-15 it put an HB4xp67 on `rst_n` ahead of the reset repeater, which cost the clk domain's reset paths 192 ps at SS (setup -163.8 ps at global route), although it ran with a setup margin of 5 ps. The ECO cannot recover that. Commit e538c0e adds a setup round after the hold rounds, which brought the same database to +5.0 ps at global route (run top-16). That top then left 19 store data endpoints without a hold buffer, for lack of setup at SS, and missed hold at FF by 2.1 ps in func and 14.0 ps in shift in the ECO's own report (see the store clock below). With the tiles aimed early (run top-17) the setup round stopped at its first move with GRT-0228, an edge usage of 65535 in the router. Commit 0113534 runs the round with `-skip_buffer_removal`, on the guess that buffer removal underflowed the count. The same database then passed, but the round still reported 7 buffers removed by its other moves, so the option is not shown to be the cure. The cause was not traced in the tool, and the same error stopped one global route of release 3.
+- The store's write data inputs have a narrow window between setup at SS and hold at FF, because the clock tree stage balances the leaves at SS alone. The store's gated branch hangs on an ungated leaf whose BUFx8 drives 35 to 38 fF of wire into a BUFx4 pad stage, and those stages keep about 70% of their SS delay at FF, against about half on the register tree's paths. The store's registers lie 89.2 ps before the port budgets' reference register at SS and 65.8 ps after it at FF in release 4, and 59.7 and 80.9 ps in run top-eco-10. In release 4 the data paths fitted (every store endpoint padded). In the builds with the other tile form, global route put two HB4xp67 on such paths, and the ECO found no hold buffer that kept setup for 17 of them even at the ordinary 10 ps margin (run top-eco-10), so those builds would fail hold at sign-off. Balancing the store branch at both corners, or driving its long leaf wire harder, is not done.
+- Runs on this machine were not always bit-reproducible between build folders. In release 3 two folders gave clock tree databases that differ in rounding, and one global route then stopped with GRT-0228 (an edge usage of 65535). In release 4 the tile and the top's global route repeated release 3's figures, and the top's detailed route did not (setup before the ECO -4.3 ps at SS against +1.1). In run tile-8 the tile matched release 4 up to its clock tree and then mirrored one instance fewer in its repair stage (12,752 against 12,753), and every later database of both levels differed, down to the top's global route above. In this session's clean builds the two forms came once more each, from the same commit and inputs: 12,752 as in run tile-8 (its DEF identical to tile-8's by checksum) and 12,753 as in release 4 (run tile-9, its DEF identical to tile-7's). Whether that is a fault of the tool was not established.
 - Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins. The top's ports show no difference, since the clamps hold the tile outputs and the tiles are reset again before isolation is released, which was argued from the RTL and not proved. The exit bench judges every `clk` edge against the sequencer state of the cycle that it ends. The tile clock pins must not rise at an edge that ends a cycle in OFF, WAIT_GOOD or ISOLATE, and must rise once at an edge that ends a cycle in RESET or ON. With the tile clock gates' enable tied to 1 in a copy of the repository, `make exit-rtl` fails the power test at the first edge after reset (`tile clk pins 11111111 rose at the edge that ends a cycle in OFF, expected 00000000 at 36.0 ns (cycle 36)`). With the enable also set in ISOLATE, where `power_request` and `power_good` are both high, it fails at both ISOLATE cycles of the run, and with the enable cleared in RESET it fails at the first RESET cycle. The check passes on the RTL and on both netlists (release 4). CI runs the exit tests on the RTL (`make exit-rtl`, about 3 minutes, most of it spent by Icarus in the tiles' AND-XOR trees), and `make signoff` runs them on every level. In the tile's release run two survive, 24 (row 60's write also lands on row 61) and 96 (the array's element valid register without its reset), because a release judges the tile through the top bench alone. The tile's own bench catches both (runs rows and resets), and the top never gives the tile such inputs: it writes rows 0 to 63 in order, with row 61 one cycle after row 60 and no element accepted in between, and no element reaches a tile in the last cycle of its reset. That was found by reading the RTL and by a port monitor on the seven top bench runs (runs/release-1.rst), and it is not proved.
