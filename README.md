@@ -81,5 +81,5 @@ Open (each miss is a row of signoff/pending with its figure, from run top-14):
 - Flat timing misses setup at SS by 8.7 ps on one endpoint, from `store_data[13]` to `u_store.write_data[13]_reg`, and meets everything else (hold +7.3 ps at FF, inside the tiles). Flat timing counts the port budgets from the mean over the top's and the tiles' registers, 546.7 ps at SS, which is 15.2 ps later than the top's own mean that sign-off uses, because of the late tile registers above. Three ECO changes on run top-14's routed top have missed: 26 ps of setup margin on paths from the ports (run top-eco-7, -8.2 ps), the routed slew assigned to each hold buffer's input while it is judged (same choice of buffer), and hold buffers placed behind the input port instead of at the endpoint (run top-eco-8, -4.7 ps at SS on three endpoints and -1.9 ps hold into the tiles at FF). The cause read from those runs is that the ECO routes every signal net again after judging its buffers. The long port nets and the clock root are drawn anew, and the clock root's capacitance went from 19.8 fF to 13.6 fF in one run and 19.5 fF in the other, which moved the tiles' clocks by about 20 ps and the flat frame with them. A reroute that keeps the clock nets' wires (run top-eco-9) kept the clock root as routed and read the same as run top-eco-8, so the routed database itself puts the tiles late, and the fix lies with the tile clock window above. It stays open with release 4's figure. Main's flow on release 4's routed top (run top-18) gives -4.7 ps setup at SS on three store data inputs and -1.9 ps hold into the tiles at FF on 29 endpoints.
 - The global route stage's hold repair can put a hold buffer where it drives a long net. In run top-15 it put an HB4xp67 on `rst_n` ahead of the reset repeater, which cost the clk domain's reset paths 192 ps at SS (setup -163.8 ps at global route), although it ran with a setup margin of 5 ps. The ECO cannot recover that. Commit e538c0e adds a setup round after the hold rounds, which brought the same database to +5.0 ps at global route (run top-16). That top then left 19 store data endpoints without a hold buffer, for lack of setup at SS, and missed hold at FF by 2.1 ps in func and 14.0 ps in shift in the ECO's own report (see the store clock below). With the tiles aimed early (run top-17) the setup round stopped at its first move with GRT-0228, an edge usage of 65535 in the router. Commit 0113534 runs the round with `-skip_buffer_removal`, on the guess that buffer removal underflowed the count. The same database then passed, but the round still reported 7 buffers removed by its other moves, so the option is not shown to be the cure. The cause was not traced in the tool, and the same error stopped one global route of release 3.
 - The store's write data inputs have a narrow window between setup at SS and hold at FF, because the clock tree stage balances the leaves at SS alone. The store's gated branch hangs on an ungated leaf whose BUFx8 drives 35 to 38 fF of wire into a BUFx4 pad stage, and those stages keep about 70% of their SS delay at FF, against about half on the register tree's paths. The store's registers lie 89.2 ps before the port budgets' reference register at SS and 65.8 ps after it at FF in release 4, and 59.7 and 80.9 ps in run top-eco-10. In release 4 the data paths fitted (every store endpoint padded). In the builds with the other tile form, global route put two HB4xp67 on such paths, and the ECO found no hold buffer that kept setup for 17 of them even at the ordinary 10 ps margin (run top-eco-10), so those builds would fail hold at sign-off. Balancing the store branch at both corners, or driving its long leaf wire harder, is not done.
-- Runs on this machine were not always bit-reproducible between build folders. In release 3 two folders gave clock tree databases that differ in rounding, and one global route then stopped with GRT-0228 (an edge usage of 65535). In release 4 the tile and the top's global route repeated release 3's figures, and the top's detailed route did not (setup before the ECO -4.3 ps at SS against +1.1). In run tile-8 the tile matched release 4 up to its clock tree and then mirrored one instance fewer in its repair stage (12,752 against 12,753), and every later database of both levels differed, down to the top's global route above. In this session's clean builds the two forms came once more each, from the same commit and inputs: 12,752 as in run tile-8 (its DEF identical to tile-8's by checksum) and 12,753 as in release 4 (run tile-9, its DEF identical to tile-7's). Whether that is a fault of the tool was not established.
+- Runs on this machine were not always bit-reproducible between build folders. In release 3 two folders gave clock tree databases that differ in rounding, and one global route then stopped with GRT-0228 (an edge usage of 65535). In release 4 the tile and the top's global route repeated release 3's figures, and the top's detailed route did not (setup before the ECO -4.3 ps at SS against +1.1). In run tile-8 the tile matched release 4 up to its clock tree and then mirrored one instance fewer in its repair stage (12,752 against 12,753), and every later database of both levels differed, down to the top's global route above. In the two clean builds of run top-17's record the two forms came once more each, from the same inputs: 12,752 as in run tile-8 (its DEF identical to tile-8's by checksum) and 12,753 as in release 4 (run tile-9, its DEF identical to tile-7's). Whether that is a fault of the tool was not established.
 - Mutants: one survives at the top (the tile clock left on while the tiles are off), because the signoff bench may not reach inside the design, and only the exit bench checks the tile clock pins. The top's ports show no difference, since the clamps hold the tile outputs and the tiles are reset again before isolation is released, which was argued from the RTL and not proved. The exit bench judges every `clk` edge against the sequencer state of the cycle that it ends. The tile clock pins must not rise at an edge that ends a cycle in OFF, WAIT_GOOD or ISOLATE, and must rise once at an edge that ends a cycle in RESET or ON. With the tile clock gates' enable tied to 1 in a copy of the repository, `make exit-rtl` fails the power test at the first edge after reset (`tile clk pins 11111111 rose at the edge that ends a cycle in OFF, expected 00000000 at 36.0 ns (cycle 36)`). With the enable also set in ISOLATE, where `power_request` and `power_good` are both high, it fails at both ISOLATE cycles of the run, and with the enable cleared in RESET it fails at the first RESET cycle. The check passes on the RTL and on both netlists (release 4). CI runs the exit tests on the RTL (`make exit-rtl`, about 3 minutes, most of it spent by Icarus in the tiles' AND-XOR trees), and `make signoff` runs them on every level. In the tile's release run two survive, 24 (row 60's write also lands on row 61) and 96 (the array's element valid register without its reset), because a release judges the tile through the top bench alone. The tile's own bench catches both (runs rows and resets), and the top never gives the tile such inputs: it writes rows 0 to 63 in order, with row 61 one cycle after row 60 and no element accepted in between, and no element reaches a tile in the last cycle of its reset. That was found by reading the RTL and by a port monitor on the seven top bench runs (runs/release-1.rst), and it is not proved.
