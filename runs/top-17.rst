@@ -13,7 +13,7 @@ Run tile-9 is the tile of this build. Its routed DEF is identical, by checksum, 
    SIGNOFF PASS bmm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    setup_slack_ns=0.091628 hold_slack_ns=0.00727
 
-The clean build of 80bba34 beside it mirrored 12,752 instances, and its tile DEF is identical to run tile-8's, its top's scan database (``8_scan.odb``) to run top-15's. Since the top's stages had repeated on equal inputs (run top-16), the rest of that build would have repeated run top-16's top and run top-eco-10's ECO, which leaves 17 store endpoints without a hold buffer. It was stopped at the top's placement. The two tile outcomes, 12,753 and 12,752, have now each come twice from the same commit and inputs.
+The clean build of 80bba34 beside it mirrored 12,752 instances, and its tile DEF is identical to run tile-8's, its top's scan database (``8_scan.odb``) to run top-15's. The top's global route had repeated on equal input (run top-16), though its detailed route has not always repeated (release 4), so the rest of that build was expected to follow runs top-16 and top-eco-10, whose ECO leaves 17 store endpoints without a hold buffer. It was stopped at the top's placement, and that expectation was not tested. The two tile outcomes, 12,753 and 12,752, have now each come twice from the same commit and inputs.
 
 Cause and trial
 ---------------
