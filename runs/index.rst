@@ -424,3 +424,47 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,695 (sign-off's cell area)
      - not reported
      - :doc:`top-18`
+   * - top-19
+     - 3e7ea20 (branch store-clock) from the tree stage, on top-15's placed top
+     - sign-off (GDS)
+     - +0.2 (ECO report), -0.9 (sign-off, tiles off)
+     - -0.9 (sign-off)
+     - +2.7 (FF)
+     - 0
+     - 0
+     - not reported
+     - 17,382
+     - :doc:`top-19`
+   * - tile-10
+     - 4c0a4aa
+     - sign-off (GDS), record, release
+     - +90.7
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 4,121
+     - 26,264 (taps aside)
+     - :doc:`release-5`
+   * - top-20
+     - 4c0a4aa
+     - sign-off (GDS), record, release
+     - +11.4
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 2,647 (sign-off's cell area)
+     - 16,660
+     - :doc:`release-5`
+   * - top-21
+     - ec3ac50 (branch clock-branches) from the tree stage, on top-15's placed top
+     - sign-off (GDS)
+     - -3.9 (ECO report), -6.5 (sign-off, tiles off)
+     - -6.5 (sign-off)
+     - +2.9 (FF)
+     - 0
+     - 0
+     - not reported
+     - 17,054
+     - :doc:`top-21`
