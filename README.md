@@ -10,11 +10,11 @@ The routed top of run top-20, M2 to M7 drawn from its GDS: eight tiles in two ro
 
 Release 5 (runs tile-10 and top-20, record runs/release-5.rst) gives the figures of the table below. It is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 4c0a4aa with build/ empty, in which both sign-off runs ended SIGNOFF PASS (tile 27 checks, top 29), followed by `make release` on the same build, which ran `signoff run --release` at both levels: SIGNOFF PASS bmm_tile (28 checks) and SIGNOFF PASS bmm (30 checks). Main's head differs from commit 4c0a4aa in documents, run records, the figures of runs/signoff.csv that the `--record` runs wrote and the reasons in signoff/pending, and in no RTL, constraint or flow script.
 
-`signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. Two of the team's own checks fail on this build and are listed in signoff/pending with their figures: `make targets` on the tile clock window (+51.7 to +61.2 ps at SS against 50), and `make flat-timing` on seven endpoints fed by the store's input ports at SS (-13.6 ps at worst). `make signoff` therefore exits with an error. The four-state simulation, the exit tests, the scan flush of both levels and the floorplan check pass.
+`signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. Two of the team's own checks fail on this build and are listed in signoff/pending with their figures: `make targets` on the tile clock window (+51.7 to +61.2 ps at SS against 50), and `make flat-timing` on seven endpoints fed by input ports at SS (-13.6 ps at worst; the five that its report lists are all at the store's write registers). `make signoff` therefore exits with an error. The four-state simulation, the exit tests, the scan flush of both levels and the floorplan check pass.
 
 Release 5 holds the changes made since release 4: the top's ECO (commit 2371756: hold buffers of endpoints fed by one input port go behind the port, and every candidate is judged with the routed slew; commit 80bba34: where no hold buffer keeps the port's 26 ps of setup, the endpoint keeps the ordinary 10 ps), the scripts of the hand-off views (commit 5660dc9) and the top's global route (commit e538c0e: a setup round after the hold rounds; commit 0113534: that round runs without its buffer-removal move).
 
-Clean builds of one commit do not always give the same databases (see Open). Release 5's tile reported release 4's slack at every stage but its final timing, which differed slightly, and its top differed from release 4's from placement on. On the other tile form seen in earlier builds (12,752 mirrored instances in the tile's repair stage, runs tile-8, top-15, top-16 and top-eco-10), the store's write data inputs were left short of hold at FF. Two changes to the top's clock tree stage were tried on that form and are not merged (branches store-clock and clock-branches): repeaters on the slow branch nets of the clock cured the hold but left setup 0.9 ps short at sign-off (run top-19) and, with the tile branch included, 3.9 ps short after the ECO (run top-21). A clean build of main that lands on that form may therefore fail sign-off on the store's inputs.
+Clean builds of one commit do not always give the same databases (see Open). Release 5's tile reported release 4's slack at every stage but its final timing, which differed slightly, and its top differed from release 4's from placement on. On the other tile form seen in earlier builds (12,752 mirrored instances in the tile's repair stage, runs tile-8, top-15, top-16 and top-eco-10), the store's write data inputs were left short of hold at FF. Two changes to the top's clock tree stage were tried on that form and are not merged (branches store-clock and clock-branches): repeaters on the slow branch nets of the clock cured the hold but left setup 0.9 ps short at sign-off (run top-19) and, with the tile branch included, 6.5 ps short at sign-off (run top-21). A clean build of main that lands on that form may therefore fail sign-off on the store's inputs.
 
 RTL freeze is declared at commit 42edb99. Later RTL changes need a reason from a report, a review or a failing test.
 
