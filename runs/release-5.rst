@@ -1,7 +1,7 @@
 release-5: runs tile-10 and top-20, one make signoff from a clean checkout
 =========================================================================
 
-Commands: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 4c0a4aa with build/ empty and linked to a folder outside the checkout. It built the tile to GDS (8 threads, 64 minutes), ran the tile's sign-off beside the top's flow, built the top to GDS (route and ECO at 8 threads, 86 minutes, 34 of them in the ECO), ran the top's sign-off and then the team's own checks. ``make release`` then ran ``signoff run --release`` at each level on the same build, with the figures that the ``--record`` runs had written to runs/signoff.csv. ``make views`` was not run on this build.
+Commands: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 4c0a4aa with build/ empty and linked to a folder outside the checkout. It built the tile to GDS (8 threads, 64 minutes), ran the tile's sign-off beside the top's flow, built the top to GDS (route and ECO at 8 threads, 86 minutes, 34 of them in the ECO), ran the top's sign-off and then the team's own checks. ``make release`` then ran ``signoff run --release`` at each level on the same build, with the figures that the ``--record`` runs had written to runs/signoff.csv. ``make views`` ran afterwards on the same build (5 minutes) and wrote every view of both levels; the top's Liberty views give ``clk`` clock tree path arcs of 505.5 to 587.0 ps in the slow view, 360.2 to 428.5 ps in the typical one and 276.7 to 341.1 ps in the fast one, each minimum below its maximum.
 
 Changes from release 4
 ----------------------
@@ -110,4 +110,4 @@ The seven endpoints are fed by input ports. The report lists five, all at the st
 
 ``make targets`` fails 1 of 8: the tiles' registers land +51.7 to +61.2 ps from the top's register mean at SS against 50 (all eight over) and +28.4 to +34.9 ps at FF. Summed over the levels at 1.25 times the workload, VDD is 1.69%, VDD_BMM 1.46% and VSS 1.66%, against 3%.
 
-Not run on this build: ``make views``, and DRC beyond the sign-off deck's sample of windows.
+Not run on this build: DRC beyond the sign-off deck's sample of windows.
