@@ -341,7 +341,7 @@ The budget is the part of the cycle used outside the block. It is counted from t
    :start-after: .. figures ports begin
    :end-before: .. figures ports end
 
-These slacks count from the mean over the top's own registers, as sign-off does. In release 4 the tiles' registers land +41.5 to +54.2 ps after that mean at SS, so the mean over the top's and the tiles' registers lies 15.2 ps later. Counted from that later mean, as ``make flat-timing`` does, ``store_data[13]`` misses setup at SS by 8.7 ps.
+These slacks count from the mean over the top's own registers, as sign-off does. In release 5 (runs tile-10 and top-20) the tiles' registers land +51.7 to +61.2 ps after that mean at SS, so the mean over the top's and the tiles' registers lies 21.9 ps later. Counted from that later mean, as ``make flat-timing`` does, seven endpoints fed by input ports miss setup at SS, the worst ``store_data[33]`` by 13.6 ps.
 
 Estimates and placeholders
 --------------------------

@@ -1,8 +1,8 @@
-.. Written by scripts/integration_figures.py for release 4 (runs tile-7 and top-14, Liberty views remade by the scripts of 5660dc9) from build /var/cache/likasi/intfig5, with the sign-off reports of /var/cache/likasi/rel4, the scan chain report of /var/cache/likasi/rel4 and the Liberty views in /var/cache/likasi/views-probe/views.
+.. Written by scripts/integration_figures.py for release 5 (runs tile-10 and top-20) from build /var/cache/likasi/rel7, with the sign-off reports of /var/cache/likasi/rel7, the scan chain report of /var/cache/likasi/rel7 and the Liberty views in /var/cache/likasi/rel7/views.
 
 .. figures status begin
 
-In the sign-off of release 4 (runs tile-7 and top-14, Liberty views remade by the scripts of 5660dc9), the tile's verdict is SIGNOFF PASS and the top's SIGNOFF PASS. Over every mode and corner, the worst setup slack is +4.9 ps at the top (func, SS) and +91.6 ps in the tile (func, SS), and the worst hold slack is +9.2 ps at the top (func, FF) and +7.3 ps in the tile (func, FF).
+In the sign-off of release 5 (runs tile-10 and top-20), the tile's verdict is SIGNOFF PASS and the top's SIGNOFF PASS. Over every mode and corner, the worst setup slack is +11.4 ps at the top (func, SS) and +90.7 ps in the tile (func, SS), and the worst hold slack is +5.5 ps at the top (func, FF) and +7.2 ps in the tile (func, FF).
 
 Every item of both sign-offs passes.
 
@@ -21,66 +21,66 @@ Every item of both sign-offs passes.
      - Rising clock tree path arcs in the views, min / max (ps)
    * - ``clk``
      - SS
-     - 531.5
-     - 24.5
+     - 533.9
+     - 39.1
      - 50
-     - 502.7 / 556.0
+     - 505.5 / 587.0
    * - ``clk``
      - TT
-     - 385.7
-     - 20.0
+     - 387.5
+     - 37.0
      - 50
-     - 363.4 / 405.1
+     - 360.2 / 428.5
    * - ``clk``
      - FF
-     - 302.7
-     - 19.8
+     - 302.8
+     - 38.3
      - 50
-     - 277.2 / 322.5
+     - 276.7 / 341.1
    * - ``pclk``
      - SS
-     - 148.2
-     - 22.9
+     - 141.6
+     - 28.0
      - 500
-     - 125.3 / 156.8
+     - 113.7 / 148.1
    * - ``pclk``
      - TT
-     - 110.1
-     - 24.9
+     - 103.6
+     - 26.5
      - 500
-     - 85.1 / 117.9
+     - 77.1 / 109.7
    * - ``pclk``
      - FF
-     - 88.8
-     - 26.4
+     - 82.5
+     - 25.7
      - 500
-     - 62.4 / 96.4
+     - 56.7 / 88.5
    * - tile ``clk``
      - SS
-     - 283.9
+     - 284.5
      - 23.4
      - 50
-     - 275.0 / 307.3
+     - 275.1 / 307.9
    * - tile ``clk``
      - TT
-     - 197.1
-     - 17.5
+     - 197.6
+     - 17.4
      - 50
-     - 189.7 / 214.6
+     - 190.2 / 215.0
    * - tile ``clk``
      - FF
-     - 148.2
-     - 13.6
+     - 148.6
+     - 13.5
      - 50
-     - 141.6 / 161.8
+     - 142.0 / 162.1
 
-The rows are from the functional mode's sign-off of release 4 (runs tile-7 and top-14, Liberty views remade by the scripts of 5660dc9), and the arcs from the Liberty views that ``make views`` wrote from its databases. The top's clock skew in sign-off is 53.3 ps, and its clock pin slew at TT reaches 51.8 ps (``u_store.write_matrix[0]_reg/CLK``) against a limit of 60 ps. In the tile these are 32.3 ps and 45.7 ps. The worst port register of ``clk`` at the top at SS is ``u_staging.elem_valid[6]_reg``.
+The rows are from the functional mode's sign-off of release 5 (runs tile-10 and top-20), and the arcs from the Liberty views that ``make views`` wrote from its databases. The top's clock skew in sign-off is 81.5 ps, and its clock pin slew at TT reaches 54.3 ps (``u_regs.u_status_sync.first_stage[4]_reg/CLK``) against a limit of 60 ps. In the tile these are 32.8 ps and 45.1 ps. The worst port register of ``clk`` at the top at SS is ``u_staging.g_lane[2].lane_data[1]_reg``.
 
 .. figures clocks end
 
 .. figures scan begin
 
-The top's own chains are listed in the chain report of the scan stitch of release 4 (runs tile-7 and top-14, Liberty views remade by the scripts of 5660dc9).
+The top's own chains are listed in the chain report of the scan stitch of release 5 (runs tile-10 and top-20).
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ The top's own chains are listed in the chain report of the scan stitch of releas
 
 .. figures ports begin
 
-In the top's sign-off of release 4 (runs tile-7 and top-14, Liberty views remade by the scripts of 5660dc9), the worst slack of each kind over every mode and corner is as follows.
+In the top's sign-off of release 5 (runs tile-10 and top-20), the worst slack of each kind over every mode and corner is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -116,22 +116,22 @@ In the top's sign-off of release 4 (runs tile-7 and top-14, Liberty views remade
      - Mode, corner
      - Path
    * - Setup at registers
-     - +8.8
-     - tiles_off, SS
-     - ``store_data[13]`` to ``u_store.write_data[13]_reg/D``
-   * - Hold at registers
-     - +9.2
-     - func, FF
-     - ``u_mbist.g_check[3].u_misr.signature[22]_reg/QN`` to ``u_mbist.g_check[3].u_misr.signature[46]_reg/SI``
-   * - Setup at outputs
-     - +4.9
+     - +11.4
      - func, SS
-     - ``u_staging.g_lane[2].stage_e7_data[31]_reg/QN`` to ``out_data[159]``
-   * - Hold at outputs
-     - +41.3
+     - ``store_data[33]`` to ``u_store.write_data[33]_reg/D``
+   * - Hold at registers
+     - +5.5
      - func, FF
-     - ``u_regs.apb_pslverr_reg/QN`` to ``apb_pslverr``
+     - ``store_data[39]`` to ``u_store.write_data[39]_reg/D``
+   * - Setup at outputs
+     - +37.5
+     - tiles_off, SS
+     - ``u_staging.g_lane[6].stage_e7_data[54]_reg/QN`` to ``out_data[438]``
+   * - Hold at outputs
+     - +35.5
+     - tiles_off, FF
+     - ``u_staging.g_lane[1].stage_e7_data[4]_reg/QN`` to ``out_data[68]``
 
-The worst setup path to a register starts at the input ``store_data[13]``. The worst hold path to a register starts inside the block, so every input has at least +9.2 ps of hold slack. The inputs meet their budgets in every mode and corner. The outputs meet their budgets in every mode and corner.
+The worst setup path to a register starts at the input ``store_data[33]``. The worst hold path to a register starts at the input ``store_data[39]``. The inputs meet their budgets in every mode and corner. The outputs meet their budgets in every mode and corner.
 
 .. figures ports end
