@@ -357,9 +357,9 @@ The tree is built from a root at the pin in four steps, so that its shape follow
 - Register tree. The tool builds it with its latency balancing across the clock gates, leaves of at most 12 registers within 30 um and buffers every 60 um on long spans. Each SRAM's clock pin gets a leaf buffer of its own beside the pin, fed from the parent of the nearest ungated register's leaf, so that the SRAM can be balanced apart. A leaf driver whose pins see more than 70 ps of slew at SS on placement estimates is upsized to BUFx16f, or its leaf is split in two, and a lone far register gets a BUFx4 beside it. A leaf whose driver lies across an SRAM from the centroid of its registers gets a new driver among them, because the route around the macro made such leaves two to three times as long as their pin spread (85 ps of slew at TT on the sequencer's broadcast registers in run top-8). The SRAM leaves keep their driver, which already stands at the pin.
 - Balance. Every leaf whose registers arrive more than 10 ps before the 95th percentile of the arrivals at SS gets BUFx4 stages ahead of its driver until it meets that target. A register's clock pin is always driven by a leaf driver, never by one of these delay stages. BUFx12f stages ahead of the tile branch's centre buffer or ahead of the register tree's root then bring the tile pins plus the late end of the tile's clock tree arcs within 12 ps of the register mean at SS, or stop at the stage that turns the sign (one stage, from +59.0 to -16.0 ps, in run top-13). The tile's own sign-off puts its register mean 15.3 ps after the late arc at SS (284.5 against 269.2 ps) and 0.4 ps before it at FF (148.6 against 149.0 ps). The mean can lie beyond the arcs because that sign-off drives the tile's ``clk`` through a BUFx2, while the views are written from an ideal edge at the pin.
 
-The balance is set on placement estimates, which read the register tree 38 ps late and the tile pins about 15 ps early at SS. The routed tiles' registers therefore land +41.5 to +54.2 ps from the top's register mean at SS and +18.4 to +24.6 ps at FF (run top-14), so tiles 0, 1, 4 and 5 lie up to 4.2 ps outside the window at SS. The same lateness moves the mean over all registers 15.2 ps after the top's own mean at SS, so flat timing, which counts the port budgets from that mean, gives the store data inputs 15.2 ps less setup than the top's sign-off does. Three corrections were tried and are not in the flow. BUFx12f stages added after routing, between the root buffer and the register tree, brought the estimate within the window at both corners (about 20 ps at SS and 10 ps at FF each), but they moved the port reference register 13 ps more than the store's write clock and left the store data inputs 76.6 ps short of setup at SS (run top-eco-3). Aiming the tiles 40 ps early at this stage met the window at SS after routing (+2.3 to +14.0 ps), but the repair after the tree then put a 135 ps hold buffer on the isolate register's net across the die, and setup missed by 81.8 ps at SS before the ECO (run top-12). Aiming them 45 ps early, with the setup round after global route, gave the same two stages and the same hold buffer: global route read that path within its margin, the routed top missed setup by 45.5 ps at SS, and after the ECO's threshold voltage swaps 40 endpoints stayed short of hold (run top-17).
+The balance is set on placement estimates, which read the register tree 38 ps late and the tile pins about 15 ps early at SS. The routed tiles' registers therefore land +41.5 to +54.2 ps from the top's register mean at SS and +18.4 to +24.6 ps at FF (run top-14), so tiles 0, 1, 4 and 5 lie up to 4.2 ps outside the window at SS. In release 5 they land +51.7 to +61.2 ps at SS and +28.4 to +34.9 ps at FF (run top-20), all eight outside at SS. The same lateness moves the mean over all registers 15.2 ps after the top's own mean at SS, so flat timing, which counts the port budgets from that mean, gives the store data inputs 15.2 ps less setup than the top's sign-off does. Three corrections were tried and are not in the flow. BUFx12f stages added after routing, between the root buffer and the register tree, brought the estimate within the window at both corners (about 20 ps at SS and 10 ps at FF each), but they moved the port reference register 13 ps more than the store's write clock and left the store data inputs 76.6 ps short of setup at SS (run top-eco-3). Aiming the tiles 40 ps early at this stage met the window at SS after routing (+2.3 to +14.0 ps), but the repair after the tree then put a 135 ps hold buffer on the isolate register's net across the die, and setup missed by 81.8 ps at SS before the ECO (run top-12). Aiming them 45 ps early, with the setup round after global route, gave the same two stages and the same hold buffer: global route read that path within its margin, the routed top missed setup by 45.5 ps at SS, and after the ECO's threshold voltage swaps 40 endpoints stayed short of hold (run top-17). Repeaters on the tile branch's two long spans and on the register tree's slow branch nets, on another tile build, brought the tiles within +36.7 to +68.6 ps at SS and +13.7 to +35.9 ps at FF, spread over 32 ps among themselves, and left the store data inputs 6.5 ps short of setup at sign-off (run top-21); they are not in the flow.
 
-The balance pass judges the SS corner alone. The store's gated branch hangs on an ungated leaf whose BUFx8 drives 35 to 38 fF of wire into a BUFx4 pad stage, and wire and slew keep about 70% of those stages' SS delay at FF, against about half on the register tree's cell-bound paths. The store's write data registers therefore lie 89.2 ps before the port budgets' reference register at SS and 65.8 ps after it at FF in release 4 (59.7 and 80.9 ps in run top-eco-10), which narrows the store data inputs' window between setup at SS and hold at FF by 141 to 155 ps. The flow does not correct this.
+The balance pass judges the SS corner alone. The store's gated branch hangs on an ungated leaf whose BUFx8 drives 35 to 38 fF of wire into a BUFx4 pad stage, and wire and slew keep about 70% of those stages' SS delay at FF, against about half on the register tree's cell-bound paths. The store's write data registers therefore lie 89.2 ps before the port budgets' reference register at SS and 65.8 ps after it at FF in release 4 (59.7 and 80.9 ps in run top-eco-10), which narrows the store data inputs' window between setup at SS and hold at FF by 141 to 155 ps. The flow does not correct this. Repeaters on every branch net of ``clk`` whose load reads over 60 ps of slew at SS on estimates shortened the wire-bound stages and brought the store's registers from about 30 to about 23 ps after the register mean at FF, enough to pad every hold endpoint on the tile build where the flow had failed, but setup at the store's inputs then missed by 0.9 ps at sign-off (run top-19); they are not in the flow.
 
 Power grid and bumps
 --------------------
