@@ -189,7 +189,7 @@ Power-switch handshake
      - off
      - 1
      - 0
-     - after at least 128 cycles, with POWER_ENABLE 1 and ``power_good`` seen low
+     - at the end of the first cycle, from the 128th cycle in OFF on, in which POWER_ENABLE is 1 and ``power_good`` is seen low. The count starts at the first cycle in OFF outside a core reset.
    * - WAIT_GOOD
      - 1
      - off

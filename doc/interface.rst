@@ -254,7 +254,7 @@ An element presented to the tile in cycle t is captured at edge t+1 and its resu
 Streams
 -------
 
-An element is accepted when, in the cycle after it is presented, the tiles are ON and MATRIX_VALID is set, which it is not during a load window. Acceptance covers all lanes of a cycle together. A lane accepted in cycle n gives ``out_valid[k]`` = 1 and its result on ``out_data[64k+63:64k]`` in cycle n+7. Result bit j is the XOR over i of ``x[i] AND A[i][j]``. A lane with ``out_valid[k]`` = 0 keeps its last result on ``out_data``, which is unknown until the lane's first result. A cycle with any lane valid that is not accepted raises ELEM_DROPPED, and its lanes give no result.
+An element is accepted when, in the cycle after it is presented, the tiles are ON and MATRIX_VALID is set, which it is not during a load window. Acceptance covers all lanes of a cycle together. A lane accepted in cycle n gives ``out_valid[k]`` = 1 and its result on ``out_data[64k+63:64k]`` in cycle n+7. Result bit j is the XOR over i of ``x[i] AND A[i][j]``. A lane with ``out_valid[k]`` = 0 keeps its last result on ``out_data``, which is unknown until the lane's first result, except that the first edge of a core reset loads the result that was due in the next cycle, with ``out_valid`` 0. A cycle with any lane valid that is not accepted raises ELEM_DROPPED, and its lanes give no result.
 
 A load command (``in_load`` with ``in_matrix`` and ``in_transpose``) presented in cycle L is accepted when, in cycle L+1, the tiles are ON, no earlier load is still reading and BIST is neither pending nor running. An accepted load reads row r at edge L+2+r and writes it into every tile's array at edge L+5+r. It clears MATRIX_VALID from cycle L+2 and sets it again from cycle L+65. A refused load has no effect except its flags.
 
@@ -385,7 +385,7 @@ The reset values hold after both resets. STATUS, ERROR, BIST_STATUS and the MISR
      - SIGNATURE
      - MISR k bits 63:32, reads 0 unless DONE. Fault-free value 0x55552755.
 
-ERROR flags are sticky. Writing 1 to a bit clears it and writing 0 leaves it. A bit written 1 reads 0 from the next transfer on, and it can read 1 again only for an event after the clear has reached ``clk``. Each status, error and BIST bit is synchronized into ``pclk`` on its own, so a read during a change can show either value of each bit. POWER_STATE can then show a code that mixes the old and new states (for example 7 between ON and ISOLATE). The length of a BIST run is given in the Likasi-BMM specification, section Memory BIST.
+ERROR flags are sticky. Writing 1 to a bit clears it and writing 0 leaves it. A bit written 1 reads 0 from the next transfer on, and it can read 1 again only for an event after the clear has reached ``clk``, unless a core reset drops the clear (section Collisions). Each status, ERROR and BIST bit that is kept in ``clk`` is synchronized into ``pclk`` on its own. A read shows it as it was in ``clk`` at the ``pclk`` edge two edges before the one that ends the setup phase, and a bit that changes at about that edge can show either value. POWER_STATE can then show a code that mixes the old and new states (for example 7 between ON and ISOLATE). An ERROR flag for a transfer presented in cycle n is set in ``clk`` at edge n+3, and POWER_LOST at edge X+2, where X is the first cycle in ISOLATE. The length of a BIST run is given in the Likasi-BMM specification, section Memory BIST.
 
 Power handshake
 ---------------
@@ -400,7 +400,7 @@ A core reset alone empties the pipeline (``out_valid`` 0 from the first reset ed
 Collisions
 ----------
 
-A load accepted in cycle L reads the store in cycles L+1 to L+64 (edges L+2 to L+65). Its window for elements and further loads is cycles L+1 to L+63. X is the first cycle in which the tiles are not ON after leaving ON. Where a case involves a write on APB, its arrival in ``clk`` is uncertain by a few cycles, and the order against ``clk`` traffic within that time is free.
+A load accepted in cycle L reads the store in cycles L+1 to L+64 (edges L+2 to L+65). Its window for elements and further loads is cycles L+1 to L+63. X is the first cycle in which the tiles are not ON after leaving ON. A CONTROL write is seen by the power sequencer from the cycle that begins at the second or third ``clk`` edge after the ``pclk`` edge that ends its access phase. A BIST start or ERROR clear is sent at the next ``pclk`` edge when the handshake of its kind is idle, and otherwise 6 to 8 ``pclk`` cycles after the previous one of its kind was sent. It acts in the cycle that begins at the third or fourth ``clk`` edge after it is sent, which is the 13th or 14th ``clk`` edge after the access phase of a write that found its handshake idle. The order against ``clk`` traffic within these windows is free.
 
 .. list-table::
    :header-rows: 1
@@ -466,10 +466,10 @@ A load accepted in cycle L reads the store in cycles L+1 to L+64 (edges L+2 to L
      - order free, the event can be cleared with the older one
    * - Back-to-back ERROR clears
      - each clear takes effect, and pending bits read 0
-   * - BIST start written during a core reset
+   * - BIST start written during a core reset, or with its access phase ending at or before the second ``pclk`` edge after ``rst_n`` rises (the third if the synchronizer resolves late)
      - dropped, BUSY stays 0 and DONE reads 0. A start written in the two ``pclk`` cycles before ``pclk`` sees the reset can already be on its way. It is then acknowledged without effect and BUSY clears with DONE 0.
-   * - ERROR clear written during a core reset
-     - dropped. The core reset has already cleared ERROR.
+   * - ERROR clear written during a core reset, or with its access phase ending at or before the second ``pclk`` edge after ``rst_n`` rises (the third if the synchronizer resolves late)
+     - dropped. The core reset has cleared ERROR, but a flag raised in the first cycles after the reset stays set (for example ELEM_DROPPED for an element presented in the first cycle after it).
    * - Core reset alone
      - pipeline emptied, load and BIST aborted (DONE 0, BUSY clears), ERROR cleared, power through ISOLATE to OFF with ``power_request`` low for at least 128 cycles after the reset
    * - APB reset alone

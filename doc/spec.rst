@@ -145,11 +145,12 @@ A core reset alone (``rst_n`` low, ``presetn`` high) does the following:
 
 - The stream pipeline is emptied. ``out_valid`` is 0 from the first reset edge and results in flight are lost.
 - A load is aborted and MATRIX_VALID clears. The stored matrices are kept.
+- A store write presented in the cycle before the reset is still written, unless the collision rules drop it, and then no flag is raised.
 - A BIST run or pending start is aborted, DONE and FAIL read 0 and BUSY clears.
 - ERROR clears, because its flags are kept in clk.
 - The power sequencer sets isolation on the first reset edge and drops ``power_request`` one edge later (ISOLATE, then OFF). After the reset it stays in OFF for at least 128 cycles, then powers the tiles up again if POWER_ENABLE is 1, and a matrix must be reloaded.
-- A BIST start written once pclk sees the reset (two pclk edges after ``rst_n`` falls) is dropped and BUSY stays 0. A start written just before that may already be on its way, and clk acknowledges it without effect, after which BUSY clears with DONE 0.
-- An ERROR clear written once pclk sees the reset is dropped, since the reset has already cleared ERROR.
+- A BIST start written once pclk sees the reset (two pclk edges after ``rst_n`` falls) is dropped and BUSY stays 0. So is one whose access phase ends at or before the second pclk edge after ``rst_n`` rises (the third if the synchronizer resolves late), although clk is already out of reset. A start written just before the reset is seen may already be on its way, and clk acknowledges it without effect, after which BUSY clears with DONE 0.
+- An ERROR clear written in the same window is dropped. The reset has cleared ERROR, but a flag raised in the first cycles after the reset stays set (for example ELEM_DROPPED for an element presented in the first cycle after it).
 
 An APB reset alone (``presetn`` low, ``rst_n`` high) does the following:
 
@@ -225,7 +226,7 @@ The power sequencer in ``bmm_power`` runs on ``clk``. Its outputs are registered
      - off
      - 1
      - 0
-     - to WAIT_GOOD after at least 128 cycles in OFF, with POWER_ENABLE 1 and synchronized ``power_good`` low
+     - to WAIT_GOOD at the end of the first cycle, from the 128th cycle in OFF on, in which POWER_ENABLE is 1 and synchronized ``power_good`` is low. The count starts at the first cycle in OFF outside a core reset.
    * - WAIT_GOOD
      - 1
      - 1
