@@ -8,6 +8,8 @@ The routed top of run top-20, M2 to M7 drawn from its GDS: eight tiles in two ro
 
 ## Status
 
+The design is not signed off, because two of the team's own checks fail on release 5 (`make targets` on the tiles' clock window and `make flat-timing` at SS), although `signoff` gives SIGNOFF PASS at both levels.
+
 Release 5 (runs tile-10 and top-20, record runs/release-5.rst) gives the figures of the table below. It is one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 4c0a4aa with build/ empty, in which both sign-off runs ended SIGNOFF PASS (tile 27 checks, top 29), followed by `make release` on the same build, which ran `signoff run --release` at both levels: SIGNOFF PASS bmm_tile (28 checks) and SIGNOFF PASS bmm (30 checks). Main's head differs from commit 4c0a4aa in documents, run records, the figures of runs/signoff.csv that the `--record` runs wrote and the reasons in signoff/pending, and in no RTL, constraint or flow script.
 
 `signoff` (the machine's sign-off command, `signoff run signoff/NAME.toml`) is a tool that the project needs, and only its SIGNOFF PASS counts as sign-off. Two of the team's own checks fail on this build and are listed in signoff/pending with their figures: `make targets` on the tile clock window (+51.7 to +61.2 ps at SS against 50), and `make flat-timing` on seven endpoints fed by input ports at SS (-13.6 ps at worst; the five that its report lists are all at the store's write registers). `make signoff` therefore exits with an error. The four-state simulation, the exit tests, the scan flush of both levels and the floorplan check pass.
