@@ -3,7 +3,7 @@ Likasi-BMM integration notes
 
 The block ``bmm`` is delivered as a hard macro for the chip's floorplan. It contains eight hardened tiles (``bmm_tile``, instances ``u_tile0`` to ``u_tile7``) on the switched supply VDD_BMM, and the always-on top with the matrix store, the load sequencer, the lane staging and clamps, and the APB registers with the power sequencer and the memory BIST. The function, the registers and the behaviour at the ports are given in the Likasi-BMM specification and the Likasi-BMM interface.
 
-The sign-off status below, the Clocks table, the top's scan chains and the port slack are written by ``make integration-figures`` from the sign-off reports, the scan chain report and the Liberty views of one build, which each of them names. The other figures come from release 1.0, runs top-9 and tile-4, both built by one ``make signoff`` at commit 635409b, except where a section names another run. The flow now ends the top with an ECO on extracted wires.
+The layout handed over is release 5 (runs tile-10 and top-20, one ``make signoff`` at commit 4c0a4aa). The sign-off status below, the Clocks table, the top's scan chains and the port slack are written by ``make integration-figures`` from its sign-off reports, scan chain report and Liberty views. Its databases were not kept, so the outline, pins, placements and keep-out boxes, which the floorplan scripts set, and the read-back of the SDC views were taken from runs tile-11 and top-22, a clean build of the same RTL, constraints and flow. Every other figure names its run.
 
 .. include:: integration_figures.rst
    :start-after: .. figures status begin
@@ -28,7 +28,7 @@ Outline and pins
      - M1 to M6
      - VDD and VSS pins, 19 M6 straps each across the tile
 
-The origin is the southwest corner. The top's abstract blocks every layer from M1 to M9 over the whole outline, so the chip routes nothing across the block. Supply reaches the block through the bumps over its M9 straps, whose positions and nets are given in :doc:`bump_map`. The supply pins in the abstract are only the grid's stubs at the outline.
+The outlines, the pins and the placement table were read from the final databases of runs tile-11 and top-22. The origin is the southwest corner. The top's abstract blocks every layer from M1 to M9 over the whole outline, so the chip routes nothing across the block. Supply reaches the block through the bumps over its M9 straps, whose positions and nets are given in :doc:`bump_map`. The supply pins in the abstract are only the grid's stubs at the outline.
 
 Every signal pin is on the west or the south edge. The west edge faces the vector register file and carries the streams along the spine. The south edge carries the rest through the gaps between the south-row tiles, alternating between M3 and M7 where a group has both.
 
@@ -123,7 +123,7 @@ Each tile keeps an 8 x 8 um area free for the chip's process and thermal monitor
    * - ``u_tile7``
      - (314.018, 51.62) to (322.018, 59.62)
 
-The boxes were read from the final databases of runs tile-2 and top-5. A query of the same databases finds no cell and no M1 to M4 shape of either level inside them, and no placement row of the tile.
+The boxes were read from the final databases of runs tile-11 and top-22. A query of those databases finds no cell and no placement row of either level inside them. Their GDS holds no shape inside them on M1 to M4 or on a device layer. The only shape there is an outline of each box on layer 31/0, which the stream writes for the tile's placement blockage and which is not a layer of the kit.
 
 Clocks
 ------
@@ -222,7 +222,7 @@ Isolation is therefore set one cycle before the request falls, and released only
 - Lower ``power_good`` after ``power_request`` has fallen. The tiles are isolated, held in reset and stopped before the request falls, so VDD_BMM may be removed at any time after that.
 - Drive ``power_good`` without glitches. It is sampled through two flops, so a pulse shorter than a ``clk`` cycle may be missed, and one that is seen in RESET or ON counts as a power loss.
 
-``power_request`` stays low for at least 128 ``clk`` cycles each time (128 ns at 1.0 GHz), and it rises again only once ``power_good`` has been seen low. The testbench's regulator model checks that low time, and that the request never rises while ``power_good`` is still high. Its power-cycle run (``test=power``) passes on the RTL and on both netlists in run top-5's sign-off. During scan test ``test_mode`` holds ``power_request`` at 1 and isolation at 0, so VDD_BMM must be up for scan test.
+``power_request`` stays low for at least 128 ``clk`` cycles each time (128 ns at 1.0 GHz), and it rises again only once ``power_good`` has been seen low. The testbench's regulator model checks that low time, and that the request never rises while ``power_good`` is still high. Its power-cycle run (``test=power``) passes on the RTL and on both netlists in release 5's sign-off (run top-20), as does ``make exit-tests`` on the same build. During scan test ``test_mode`` holds ``power_request`` at 1 and isolation at 0, so VDD_BMM must be up for scan test.
 
 Scan test
 ---------
@@ -239,7 +239,7 @@ Scan is full scan over 71 chains of at most 538 flops, with ``scan_en`` selectin
    * - 8k + c (k = 0 to 7, c = 0 to 7)
      - chain c of tile k
      - ``clk``
-     - 4,298 per tile, at most 538 a chain
+     - 4,298 per tile, at most 538 a chain (run tile-10)
 
 .. include:: integration_figures.rst
    :start-after: .. figures scan begin
@@ -274,7 +274,7 @@ The March C- BIST of the four SRAMs is run over APB on a powered or unpowered ti
      - store every matrix again, then load one
      - the run leaves the SRAM contents undefined
 
-A start waits while a load is reading the store. During the run, loads and store writes are dropped with BIST_TRAFFIC, and elements are accepted with the matrix already in the tiles. The BIST run of the testbench (``test=bist``) passes on the RTL and on both netlists in run top-5's sign-off.
+A start waits while a load is reading the store. During the run, loads and store writes are dropped with BIST_TRAFFIC, and elements are accepted with the matrix already in the tiles. The BIST run of the testbench (``test=bist``) passes on the RTL and on both netlists in release 5's sign-off (run top-20), and ``make exit-tests`` finds a stuck bit planted in SRAM 2 on the same build.
 
 Port budgets
 ------------
@@ -348,7 +348,7 @@ Estimates and placeholders
 
 The kit's SRAM, fakeram_256x64, has a typical timing view only. It is timed with a 10% derate at every corner, and the top's sign-off derates the tile's views by the same 10%. Paths through the SRAMs, the top's Liberty views and the power and IR figures are therefore estimates. The SRAM's power in the analysis is its Liberty power at the workload plus 3.5 mW, as described in :doc:`ir`.
 
-The kit has no layout for the SRAM, so the top's GDS contains fakeram_256x64 as an empty cell, placed four times at the positions in the placement table. The chip integrator must replace this cell with the real memory's layout, of the same outline and pins, before DRC, LVS and tape-out. DRC and LVS of the top were run with the empty cell, and the top's DRC deck ran on 183 of the die's 912 windows.
+The kit has no layout for the SRAM, so the top's GDS contains fakeram_256x64 as an empty cell, placed four times at the positions in the placement table. The chip integrator must replace this cell with the real memory's layout, of the same outline and pins, before DRC, LVS and tape-out. DRC and LVS of the top were run with the empty cell. The top's DRC deck runs on a sample of the die's windows (183 of 912 in the sign-off of run top-22).
 
 Hand-off views
 --------------
@@ -375,8 +375,8 @@ Hand-off views
    * - bmm.upf
      - power intent of the top
 
-Each Liberty view is written in an OpenROAD session with that corner alone, because with several corners loaded the fast view takes the slow corner's clock to output. It is timed from the level's constraints without their ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. The tile's Liberty views and LEF written this way equal those that the tile flow wrote for the top's sign-off.
+Each Liberty view is written in an OpenROAD session with that corner alone, because with several corners loaded the fast view takes the slow corner's clock to output. It is timed from the level's constraints without their ``set_driving_cell``, because the model would otherwise count the clock port's driver into every arc. In run tile-11 the tile's LEF view equals the one that the tile flow wrote for the top's sign-off, and its Liberty views differ from the flow's only in the clock tree path arcs, which the flow takes from the tool (221.0 to 267.2 ps on the rising edge at SS) and the views measure at the registers (274.2 to 307.3 ps).
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics. The SDC views are in ps and fF, and the top's name the tile's library cell by the views' library names (``bmm_tile_slow``, ``bmm_tile_fast``). Their reference registers were chosen with the slow and fast corners loaded, as the flow reads its constraints, and sign-off chooses its own at each corner. The tile has the functional and shift modes only, and it is one power domain, so the UPF is the top's alone.
 
-Read back on the database of run top-5 with its SPEF at SS, the functional and tiles-off SDC views give the setup and hold slack of that run's sign-off within 0.6 ps. The shift view does not, because OpenSTA passes no rising edge through a clock gate whose SE is held at 1 and so leaves the gated registers untimed in shift. Sign-off times them, and its shift hold miss of 51.6 ps at the scan inputs does not appear in such a session.
+Read back on the final database of run top-22 with its SPEF views, the functional and tiles-off SDC views give the setup and hold slack of that run's sign-off within 0.4 ps at SS, and the functional view within 0.3 ps at FF. The shift view does not, because OpenSTA passes no rising edge through a clock gate whose SE is held at 1 and so leaves the gated registers untimed in shift. Sign-off times them.

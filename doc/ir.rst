@@ -14,21 +14,35 @@ The specification's limit is 3% per rail at 1.25 times the workload, which is 2.
      - Top at the workload (limit 2.1%)
      - Tile at the workload (limit 0.3%)
      - Summed at 1.25 x the workload (limit 3%)
-     - Worst point at the top
    * - VDD
-     - 1.293%
+     - 1.35%
      - none (the tiles draw nothing from VDD)
-     - 1.616%
-     - clock delay buffer ``clkdelay_06294`` at the south end of the centre channel (191.92, 2.16 um)
+     - 1.69%
    * - VDD_BMM
-     - 0.992%
-     - 0.178% (the tile's VDD pins)
-     - 1.462%
-     - tile 7 (331.92, 42.28 um)
+     - 0.99%
+     - 0.18% (the tile's VDD pins)
+     - 1.46%
    * - VSS
-     - 1.181%
-     - 0.146%
-     - 1.659%
-     - repeater ``wire9760`` beside SRAM 0 (166.97, 98.01 um)
+     - 1.18%
+     - 0.15%
+     - 1.66%
 
-The top's figures are from the sign-off of run top-9 and the tile's from that of run tile-4 (both commit 635409b, release 1.0), and the sums from ``make targets`` on the same files. Every rail passes at both levels. Run top-5 had missed at the top with VDD 2.29% and VSS 2.35%, before the channels carried VDD on M8 and M9 and the spine bumps were split evenly between VDD and VSS (run top-ir-1).
+These are the figures of release 5, the layout handed over: the top's from the sign-off of run top-20, the tile's from that of run tile-10, and the sums from ``make targets`` on the same build. Its record keeps them to two decimals, and its sign-off reports were not kept, so they do not give its worst points. Every rail passes at both levels.
+
+The worst points below are from run top-22 and run tile-11, a clean build of the same RTL, constraints and flow, whose top read VDD 1.364%, VDD_BMM 0.992% and VSS 1.034%, and whose tile read 0.180% and 0.146%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst point at the top (run top-22)
+     - Worst point in the tile (run tile-11, tile coordinates)
+   * - VDD
+     - clock delay buffer ``clkdelay_06295`` at the south end of the centre channel (191.92, 2.16 um), 9.55 mV
+     - none
+   * - VDD_BMM
+     - tile 7 (331.92, 42.28 um), 6.94 mV
+     - register ``_33704_`` (21.41, 1.35 um), 1.26 mV
+   * - VSS
+     - repeater ``wire7301`` between SRAM 0 and SRAM 1 (167.18, 100.17 um), 7.24 mV
+     - clock buffer ``clkbuf_2_2_0_u_array.element_clk`` (60.70, 1.08 um), 1.02 mV
