@@ -468,3 +468,25 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - 17,054
      - :doc:`top-21`
+   * - tile-11
+     - 46aa73d (release 5's design)
+     - sign-off (GDS), record
+     - +88.6
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 4,121
+     - 26,262 (taps aside)
+     - :doc:`top-22`
+   * - top-22
+     - 46aa73d (release 5's design)
+     - sign-off (GDS), record
+     - -7.4 (sign-off), -7.8 with the tiles off
+     - -14.4 (sign-off, 2 endpoints)
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 2,666 (sign-off's cell area)
+     - 16,882
+     - :doc:`top-22`
