@@ -398,6 +398,63 @@ global_route -start_incremental
 upsize_clock_leaves 55
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100
+
+# hold buffers of earlier stages made smaller on paths short of setup at SS
+# Repair and global route pad hold on estimated wires, and on the routed wires such a buffer can leave
+# far more hold than needed while setup misses: store_data[47] carried two HB4xp67 (232 ps at SS), with
+# 64.4 ps of hold at FF and -7.4 ps of setup at sign-off (run top-22). The ECO's reroute below costs
+# such port paths about 20 ps of setup, so paths within setup_margin are taken. Each hold buffer on the
+# path is tried with every smaller hold cell. The reroute moves hold too, so the swap kept is the one
+# that leaves the smaller of setup at SS and hold at every corner largest, with hold_floor kept.
+proc trim_hold_buffers {setup_margin hold_floor} {
+    set smaller {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+    set block [ord::get_db_block]
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -scene ss -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+        set cells {}
+        foreach point [get_property $path points] {
+            set output [get_property $point pin]
+            if {[get_property $output direction] eq "output"} {
+                set cell [get_cells -of_objects $output]
+                if {[get_property $cell ref_name] in [lrange $smaller 0 end-1]} {
+                    lappend cells [get_full_name $cell]
+                }
+            }
+        }
+        if {[llength $cells]} {
+            lappend endpoints [get_full_name [get_property $path endpoint]] $cells
+        }
+    }
+    set swapped 0
+    foreach {name cells} $endpoints {
+        set pin [get_pins $name]
+        set before [get_property [worst_path $pin max ss] slack]
+        set best {}
+        set best_window [tcl::mathfunc::min $before {*}[lmap corner {ss tt ff} {get_property [worst_path $pin min $corner] slack}]]
+        foreach cell $cells {
+            set inst [$block findInst $cell]
+            set master [[$inst getMaster] getName]
+            foreach candidate [lrange $smaller [expr {[lsearch $smaller $master] + 1}] end] {
+                $inst swapMaster [[ord::get_db] findMaster $candidate]
+                set setup [get_property [worst_path $pin max ss] slack]
+                set hold [tcl::mathfunc::min {*}[lmap corner {ss tt ff} {get_property [worst_path $pin min $corner] slack}]]
+                if {$hold >= $hold_floor && min($setup, $hold) > $best_window} {
+                    set best [list $cell $candidate $master $setup $hold]
+                    set best_window [expr {min($setup, $hold)}]
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        if {[llength $best]} {
+            lassign $best cell candidate master setup hold
+            [$block findInst $cell] swapMaster [[ord::get_db] findMaster $candidate]
+            puts [format "%s: %s %s to %s, setup %.1f to %.1f ps at SS, hold %.1f ps" $name $cell $master $candidate $before $setup $hold]
+            incr swapped
+        }
+    }
+    puts "$swapped hold buffers made smaller on paths within $setup_margin ps of setup at SS"
+}
+trim_hold_buffers 30 20
 # Flat timing counts the port budgets from the mean over the top's and the tiles' registers, which lay
 # 15.2 ps after the top's own mean at SS in release 4, so an endpoint behind an input port keeps 26 ps
 # where a hold buffer fits within that, and 10 ps where none does.
