@@ -490,3 +490,14 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - 2,666 (sign-off's cell area)
      - 16,882
      - :doc:`top-22`
+   * - top-eco-11
+     - 922ad9c, ECO on run top-22's routed top
+     - sign-off (GDS)
+     - +12.3 (sign-off)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - not reported
+     - 16,882
+     - :doc:`top-eco-11`
