@@ -54,6 +54,6 @@ Sign-off printed:
          fail excepted_endpoints: 453, recorded as 452 (within 0.02)
    SIGNOFF FAIL bmm (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
 
-Every timing item of the slack check passed. The two failures are the row that listed run top-22's miss, which the same commit takes out of signoff/pending, and the comparison with the figures that release 5 recorded in runs/signoff.csv, which a run without ``--record`` on another build makes. The shift-mode sessions of ``make flat-timing`` had not ended when the record was written, and the four-state, exit, scan and floorplan checks were not run on this database.
+Every timing item of the slack check passed. The two failures are the row that listed run top-22's miss, which the same commit takes out of signoff/pending, and the comparison with the figures that release 5 recorded in runs/signoff.csv, which a run without ``--record`` on another build makes. In the shift mode, flat timing passes at SS and misses hold at FF on the same two paths into the tiles (-2.4 ps). The four-state, exit, scan and floorplan checks were not run on this database.
 
 The change is merged into main's ECO. It was tried on this one routed top only, and no clean build with it has run: the next ``make signoff`` is its test. Release 5 stays the layout handed over.
