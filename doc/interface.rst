@@ -467,9 +467,9 @@ A load accepted in cycle L reads the store in cycles L+1 to L+64 (edges L+2 to L
    * - Back-to-back ERROR clears
      - each clear takes effect, and pending bits read 0
    * - BIST start written during a core reset, or with its access phase ending at or before the second ``pclk`` edge after ``rst_n`` rises (the third if the synchronizer resolves late)
-     - dropped, BUSY stays 0 and DONE reads 0. A start written in the two ``pclk`` cycles before ``pclk`` sees the reset can already be on its way. It is then acknowledged without effect and BUSY clears with DONE 0.
+     - dropped, BUSY stays 0 and DONE reads 0. ``pclk`` sees the reset from the ``pclk`` edge after the first one that samples ``rst_n`` low, so a reset that no ``pclk`` edge samples is not seen and drops nothing. A start whose access phase ends at the edge where ``pclk`` sees the reset is dropped as well, but BUSY reads 1 in the two ``pclk`` cycles after it. A start written in the two ``pclk`` cycles before ``pclk`` sees the reset can already be on its way. Then ``clk`` acknowledges it without effect if it reaches ``clk`` during the reset, after which BUSY clears with DONE 0, and it runs if it reaches ``clk`` after the reset.
    * - ERROR clear written during a core reset, or with its access phase ending at or before the second ``pclk`` edge after ``rst_n`` rises (the third if the synchronizer resolves late)
-     - dropped. The core reset has cleared ERROR, but a flag raised in the first cycles after the reset stays set (for example ELEM_DROPPED for an element presented in the first cycle after it).
+     - dropped. ``pclk`` sees the reset from the ``pclk`` edge after the first one that samples ``rst_n`` low, so a reset that no ``pclk`` edge samples is not seen and drops nothing. The core reset has cleared ERROR, but a flag raised in the first cycles after the reset stays set (for example ELEM_DROPPED for an element presented in the first cycle after it). A clear on its way that reaches ``clk`` after the reset clears as usual.
    * - Core reset alone
      - pipeline emptied, load and BIST aborted (DONE 0, BUSY clears), ERROR cleared, power through ISOLATE to OFF with ``power_request`` low for at least 128 cycles after the reset
    * - APB reset alone

@@ -149,8 +149,8 @@ A core reset alone (``rst_n`` low, ``presetn`` high) does the following:
 - A BIST run or pending start is aborted, DONE and FAIL read 0 and BUSY clears.
 - ERROR clears, because its flags are kept in clk.
 - The power sequencer sets isolation on the first reset edge and drops ``power_request`` one edge later (ISOLATE, then OFF). After the reset it stays in OFF for at least 128 cycles, then powers the tiles up again if POWER_ENABLE is 1, and a matrix must be reloaded.
-- A BIST start written once pclk sees the reset (two pclk edges after ``rst_n`` falls) is dropped and BUSY stays 0. So is one whose access phase ends at or before the second pclk edge after ``rst_n`` rises (the third if the synchronizer resolves late), although clk is already out of reset. A start written just before the reset is seen may already be on its way, and clk acknowledges it without effect, after which BUSY clears with DONE 0.
-- An ERROR clear written in the same window is dropped. The reset has cleared ERROR, but a flag raised in the first cycles after the reset stays set (for example ELEM_DROPPED for an element presented in the first cycle after it).
+- A BIST start written once pclk sees the reset (from the pclk edge after the first one that samples ``rst_n`` low, so a reset that no pclk edge samples is not seen and drops nothing) is dropped and BUSY stays 0. So is one whose access phase ends at or before the second pclk edge after ``rst_n`` rises (the third if the synchronizer resolves late), although clk is already out of reset. A start whose access phase ends at the edge where pclk sees the reset is dropped as well, but BUSY reads 1 in the two pclk cycles after it. A start written just before the reset is seen may already be on its way. Then clk acknowledges it without effect if it reaches clk during the reset, after which BUSY clears with DONE 0, and it runs if it reaches clk after the reset.
+- An ERROR clear written in the same window is dropped. The reset has cleared ERROR, but a flag raised in the first cycles after the reset stays set (for example ELEM_DROPPED for an element presented in the first cycle after it). A clear on its way that reaches clk after the reset clears as usual.
 
 An APB reset alone (``presetn`` low, ``rst_n`` high) does the following:
 
