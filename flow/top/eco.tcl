@@ -15,7 +15,7 @@ foreach corner {ss tt ff} libs [list $::env(TOP_SS_LIBS) $::env(TOP_TT_LIBS) $::
 set ::env(SIGNOFF_MODE) func
 read_sdc_strictly $::env(TOP_SDC)
 source $::env(TOP_PLATFORM)/setRC.tcl
-set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M5-$::env(TOP_MAX_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
 
 # OpenSTA passes no clock edge through an ICG whose enable is held at 1, so the shift constraints leave
@@ -474,7 +474,7 @@ set changed [eco_changed_nets $reports/13_eco_nets.txt]
 global_route -end_incremental -congestion_report_file $reports/13_eco_congestion.rpt
 write_db $build/13_eco_placed.odb
 
-set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M5-$::env(TOP_MAX_LAYER)
 if {$changed} {
     set violations [eco_route $reports/13_eco_drc.rpt]
 } else {

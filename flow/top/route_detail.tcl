@@ -2,7 +2,7 @@ source flow/top/checks.tcl
 set build $::env(TOP_BUILD)
 read_db $build/12_groute.odb
 
-set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M5-$::env(TOP_MAX_LAYER)
 detailed_route -output_drc $build/reports/13_route_drc.rpt -output_maze $build/logs/13_route_maze.log -verbose 1
 
 # the router's count of what is left

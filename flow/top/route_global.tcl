@@ -6,7 +6,9 @@ read_timing func
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
 
 # the clock keeps to M4 and up, as its wires were estimated on M5
-set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+# With M4 as the clock's lowest layer the router laid 100 um of a trunk net on M3 (run top-23), and
+# with M5 it keeps the trunks on M4 and up. Nets that drive register clock pins take the signal layers.
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M5-$::env(TOP_MAX_LAYER)
 set_global_routing_layer_adjustment $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/12_congestion.rpt -verbose
