@@ -501,3 +501,36 @@ Each run is named by level and number. Timing is at the SS corner with 5% OCV de
      - not reported
      - 16,882
      - :doc:`top-eco-11`
+   * - tile-12
+     - f9f1271
+     - sign-off (GDS)
+     - +93.3
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 4,121
+     - 26,262 (taps aside)
+     - :doc:`top-23`
+   * - top-23
+     - f9f1271
+     - sign-off (GDS)
+     - -54.8 (sign-off)
+     - -1,204 (sign-off, 97 endpoints)
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 2,782 (sign-off's cell area)
+     - 18,129
+     - :doc:`top-23`
+   * - top-24
+     - 751edeb, from run top-23's repaired top
+     - sign-off (GDS)
+     - +16.0 (sign-off)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 2,702 (sign-off's cell area)
+     - 17,165
+     - :doc:`top-24`
