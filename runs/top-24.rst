@@ -1,7 +1,7 @@
 top-24: the clock's trunk nets kept on M4 and up, from run top-23's repaired top
 =================================================================================
 
-Commands: the stages of run top-23's build up to the top's repair stage (``11_repair.odb``) and the tile of run tile-12 were copied to a build folder of their own, and ``make top-gds`` ran there on the branch with the change below (make told by ``-o`` to keep the copied files), followed by ``signoff run signoff/bmm.toml``, ``make flat-timing`` and ``make targets``. Global route took 9 minutes, detailed route 40 and the ECO 33, each at its usual thread count. It is not a clean build: the stages before global route are those of run top-23, which a clean build repeats only as far as runs on this machine repeat (see Open in the README).
+Commands: the stages of run top-23's build up to the top's repair stage (``11_repair.odb``) and the tile of run tile-12 were copied to a build folder of their own, and ``make top-gds`` ran there with the flow of commit 751edeb, whose comment in route_global.tcl was reworded after the run (make told by ``-o`` to keep the copied files), followed by ``signoff run signoff/bmm.toml``, ``make flat-timing`` and ``make targets``. Global route took 9 minutes, detailed route 40 and the ECO 33, each at its usual thread count. It is not a clean build: the stages before global route are those of run top-23, which a clean build repeats only as far as runs on this machine repeat (see Open in the README).
 
 Change
 ------
